@@ -1,0 +1,126 @@
+Essence-BF design review
+========================
+
+The plan was reviewed against the specification's targets by working concrete cases through it, and each fault found was fixed in the plan. Rows 1 to 17 are the faults found in the first plan. Rows 18 to 22 are the cases worked through the change that passes the lane through the tiles. Where a later change altered a first fix, the row gives the fix as it now stands.
+
+"Bench" names a run of the top-level testbench (``bench run test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - The sample was registered only in R2 while the weight came out of R3, so R4 multiplied the sample of channel n+1 by the weight of channel n, in every beam.
+     - serious
+     - A second sample register in R3, beside the weight register. It drives the partial products and is the register that is cloned.
+     - bench run test=workload, bench run test=tracking
+   * - 2
+     - Every tile registered the products of channel n at the same edge, so the chain added the products of channels n+1 and n+2 in columns 2 and 3 to those of channel n in columns 0 and 1.
+     - serious
+     - The lane passes through the tiles with one register in each, so tile c sees a channel c cycles after tile 0. The chain adds one column per rank, and the latency is 10 cycles for every beam.
+     - bench run test=workload, latency report
+   * - 3
+     - Two stacks of three SRAMs are 3 x 84 = 252 um tall, more than the die, and the west stack's pins faced the tiles.
+     - serious
+     - Two rows of three side by side, north row R0 and south row MX, with their read pins facing the east band level with the mid channel.
+     - floorplan target script
+   * - 4
+     - A 59 x 96 um tile holds about 4,078 um^2 of cells at 72%, but 37,000 cells with their scan flops, taps, clock tree and repair need 4,450 to 4,950 um^2 (79% to 87%).
+     - serious
+     - Tile outline from the cell area with those overheads, now 64 x 108 um on whole rows and sites, and recomputed from the first synthesis.
+     - first synthesis, floorplan target script
+   * - 5
+     - The stage with column 3, the upstream addition and the saturation needed about 550 ps against about 540 ps at SS, and the planned stages ranged from 350 to 550 ps, far beyond the 50 ps balance.
+     - serious
+     - One column per rank (R6 to R9, about 350 ps each), the upstream addition and saturation alone in R10, and light stages trimmed by area and Vt recovery.
+     - stage-balance report
+   * - 6
+     - Reading the ring buffer when the even channel entered the feeder meant holding three pairs at once (2,304 flops).
+     - serious
+     - The read is timed from the top's control pipeline at t+7, so one 768-bit pair register captures the pair just before it is used.
+     - bench run test=workload, bench run test=ring_stall, first synthesis
+   * - 7
+     - Each tracking register was applied at its own next frame start, so an update of 16 writes (at least 64 cycles) could straddle a frame start and mix old and new weights across antennas.
+     - serious
+     - ``apply_hold`` in the control register holds pending writes, clearing it releases them together at the next frame start, and apply_waiting in the status register shows the wait. ``apply_hold`` now travels in the lane (row 19).
+     - bench run test=apply_hold, bench run test=tracking
+   * - 8
+     - No AXI4-Lite clock left the block, so a master with its own divide-by-two could run on the other phase and miss every AXI4-Lite port by about 1 ps before any wire.
+     - serious
+     - ``axi_clk`` is driven out on ``axi_clk_out``, and the AXI4-Lite budgets count from that pin.
+     - every bench run drives the master from ``axi_clk_out``, among them bench run test=axi_errors; sign-off timing in ``func``
+   * - 9
+     - The synchronous reset never reached the gated tracking registers, whose gates open only on a write or a frame start, so they kept old or unknown values after ``rst_n``.
+     - serious
+     - Every clock gate's enable includes the reset of its domain, and the minimum reset length counts that edge.
+     - four-state reset simulation, bench run test=resets_core
+   * - 10
+     - Ring buffer addresses carried no mark of being written, so after a reset or an upstream stall old partial beams went out with valid set.
+     - serious
+     - A written bit per address, set by the write and cleared by ``rst_n`` and by the read. A read of an unwritten address adds 0 and sets underrun. The tag of row 20 completes this.
+     - bench run test=resets_core, bench run test=ring_stall
+   * - 11
+     - After ``rst_n`` in mid-frame, channels arrived valid without a frame start and the phase counted from its reset value, so every weight was wrong until the frame ended.
+     - serious
+     - Each tile drives zero products until its first valid frame start after ``rst_n``.
+     - bench run test=resets_core
+   * - 12
+     - ``upstream_enable`` was held in the AXI4-Lite slave, so ``s_axi_aresetn`` alone changed what the ring carried.
+     - serious
+     - Control and status registers are in the core domain behind the register port and are reset by ``rst_n`` only.
+     - bench run test=resets_axi
+   * - 13
+     - A reset of one domain during a transfer between ``axi_clk`` and ``clk`` could still write a shadow register after the transfer had been reported as dropped.
+     - minor
+     - The interface specification states cycle by cycle which transfers are executed, which answer SLVERR and which lose their response when a reset overlaps them.
+     - bench run test=resets_core, bench run test=resets_axi, bench run test=resets_both
+   * - 14
+     - A lead of exactly the write pipeline put a read and a pair write on one address in one cycle.
+     - minor
+     - The read takes the port and sees the address before the write, and the write waits one cycle. The lead window (-2 to 508) allows for that wait.
+     - bench run test=ring_lead
+   * - 15
+     - The mid channel's 620 tracks counted M2 under cells. M4 and M6 give about 364 tracks for a bus of 304 to 336 bits.
+     - minor
+     - Channel of 37 rows (9.99 um), the chain on M4 and M6, and no cells between the column adders.
+     - global-route congestion map
+   * - 16
+     - Strips of 4 um held about 145 tracks against about 147 wires before scan and resets.
+     - minor
+     - The feeder's column delays, the register bus and the read replies now run in the lane through the tiles, so the strips carry only reset, scan and test wires in about two rows.
+     - global-route congestion map, floorplan target script
+   * - 17
+     - A 59 x 96 um tile is off the row and site grid and leaves partial rows at the channel.
+     - minor
+     - Tile outlines on whole rows and sites.
+     - floorplan target script
+   * - 18
+     - The first window allowed a lead of 510, at which the pair of channel c+512 overwrote the unread pair of channel c.
+     - serious
+     - The upper end of the window is derived from the pipeline. The pair of c+512 is written no earlier than 515 cycles after ring channel c, and the read of c comes 7 cycles after its samples, so the lead is at most 508.
+     - bench run test=ring_lead (both ends)
+   * - 19
+     - ``apply_hold`` was read from the control register when each column saw its frame start, so a change between two columns' frame starts applied an update in some antennas only.
+     - serious
+     - ``apply_hold`` is sampled with the channel at R1 and travels in the lane beside it.
+     - bench run test=apply_hold
+   * - 20
+     - After an upstream stall, pairs written 512 channels earlier still had their written bit set and were added to the wrong channel without underrun.
+     - serious
+     - A tag bit (channel bit 9) per address. A read hits only if the tag matches the channel.
+     - bench run test=ring_stall
+   * - 21
+     - With strips of about 22 rows the top's placeable area was about twice its cell area, so the top could not reach 66% utilization.
+     - serious
+     - Lanes through the tiles, strips of about two rows, the feeder in a west column, and the keep-outs between the column adders sized from the first synthesis.
+     - floorplan target script, first synthesis
+   * - 22
+     - Grouping paths by their edge from the feeder mixed functions across columns, since tile c's ranks come c cycles after tile 0's, so the stage-balance figure compared unlike paths.
+     - minor
+     - Stages are grouped by function, by the rank of the endpoint, from R1->R2 to R9->R10 across all tiles and columns, with the lane paths in R1->R2.
+     - stage-balance report

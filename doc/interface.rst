@@ -1,0 +1,725 @@
+Essence-BF interface
+====================
+
+Essence-BF takes one frequency channel per cycle from the filterbank, with eight antennas of 8-bit signed I and Q. Each antenna is weighted for eight beams, the eight antennas are summed per beam, and the upstream chip's partial beam is added. The 24-bit result goes to the downstream chip on the ring. The upstream partial beams wait in a ring buffer until the matching sample channel arrives. A 32-bit AXI4-Lite port loads the tracking registers that steer the beams.
+
+The top is ``essence_bf``. It holds eight copies of the tile ``bf_tile``, one per antenna, in two rows of four columns (tile c and tile c+4 form column c).
+
+Conventions
+-----------
+
+Edges are rising edges of ``clk`` unless an ``axi_clk`` edge is named. An input is *captured at edge t* when it is on the pins in the cycle that ends at edge t. An output *leaves at edge t* when the register that drives it changes at edge t, so it is on the pins in the cycle from edge t to edge t+1. Every ``axi_clk`` rising edge is also a ``clk`` rising edge.
+
+Numbers are two's complement. Phases are fractions of a turn, 2^32 to the turn, and all phase arithmetic is modulo 2^32.
+
+Ports of the top
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 8 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 64, 64
+     - clk
+     - west
+     - samples, antenna a in bits 8a+7..8a, signed
+   * - ``smp_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - the sample pins carry a channel this cycle
+   * - ``smp_frame_start``
+     - in
+     - 1
+     - clk
+     - west
+     - this channel is the first of a frame (used only with ``smp_valid``)
+   * - ``smp_channel``
+     - in
+     - 10
+     - clk
+     - west
+     - channel index n, 0 to 1023
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - clk
+     - north
+     - the ring input carries a channel this cycle
+   * - ``ring_in_channel``
+     - in
+     - 10
+     - clk
+     - north
+     - channel index m of the upstream partial beam
+   * - ``ring_in_i``, ``ring_in_q``
+     - in
+     - 192, 192
+     - clk
+     - north
+     - upstream partial beams, beam b in bits 24b+23..24b, signed
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - clk
+     - east
+     - the ring output carries a channel this cycle
+   * - ``ring_out_channel``
+     - out
+     - 10
+     - clk
+     - east
+     - channel index, copied from ``smp_channel``
+   * - ``ring_out_i``, ``ring_out_q``
+     - out
+     - 192, 192
+     - clk
+     - east
+     - partial beams for the downstream chip, beam b in bits 24b+23..24b, signed
+   * - ``s_axi_awaddr``, ``s_axi_awprot``
+     - in
+     - 12, 3
+     - axi_clk_out
+     - south
+     - write address (byte address), protection (ignored)
+   * - ``s_axi_awvalid``, ``s_axi_awready``
+     - in, out
+     - 1, 1
+     - axi_clk_out
+     - south
+     - write address handshake
+   * - ``s_axi_wdata``, ``s_axi_wstrb``
+     - in
+     - 32, 4
+     - axi_clk_out
+     - south
+     - write data, byte strobes
+   * - ``s_axi_wvalid``, ``s_axi_wready``
+     - in, out
+     - 1, 1
+     - axi_clk_out
+     - south
+     - write data handshake
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - axi_clk_out
+     - south
+     - write response, OKAY (00) or SLVERR (10)
+   * - ``s_axi_bvalid``, ``s_axi_bready``
+     - out, in
+     - 1, 1
+     - axi_clk_out
+     - south
+     - write response handshake
+   * - ``s_axi_araddr``, ``s_axi_arprot``
+     - in
+     - 12, 3
+     - axi_clk_out
+     - south
+     - read address (byte address), protection (ignored)
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - in, out
+     - 1, 1
+     - axi_clk_out
+     - south
+     - read address handshake
+   * - ``s_axi_rdata``, ``s_axi_rresp``
+     - out
+     - 32, 2
+     - axi_clk_out
+     - south
+     - read data, read response OKAY (00) or SLVERR (10)
+   * - ``s_axi_rvalid``, ``s_axi_rready``
+     - out, in
+     - 1, 1
+     - axi_clk_out
+     - south
+     - read data handshake
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 709 ps
+   * - ``axi_clk_out``
+     - out
+     - 1
+     -
+     - south
+     - the AXI4-Lite clock, ``clk`` divided by two, for the master
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - async
+     - south
+     - AXI4-Lite reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - south
+     - scan shift enable, 0 in functional use
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - south
+     - forces every clock gate on, 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - clk
+     - south
+     - scan chains, ``scan_out`` is 0 in the RTL
+
+The AXI4-Lite pins stand at the west end of the south edge. In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+
+Clocks
+------
+
+``clk`` has a period of 709 ps (1.41 GHz). Every register is on ``clk`` except the AXI4-Lite slave, which runs on ``axi_clk``. ``axi_clk`` is made by a clock gate on ``clk`` whose enable toggles every cycle. It rises at every second rising edge of ``clk`` and falls at the next falling edge, so it is high for a quarter of its 1,418 ps period. Only its rising edges are used.
+
+``axi_clk_out`` is ``axi_clk`` driven out of the block. The AXI4-Lite master must run on ``axi_clk_out``, and the AXI4-Lite port timing counts from that pin. ``axi_clk_out`` starts running during the first ``rst_n`` after power-up and never stops after that, through later resets of either domain included. Which ``clk`` edges are ``axi_clk`` edges is seen at ``axi_clk_out``.
+
+Transfers between ``axi_clk`` and ``clk`` registers are synchronous. There is no other clock.
+
+Sample path
+-----------
+
+Overview
+~~~~~~~~
+
+A channel is captured from the sample pins at every edge at which ``smp_valid`` is 1. Channels can come at every edge, with no gap, and in any order of channel index. A cycle with ``smp_valid`` at 0 carries nothing, and its other sample pins are ignored.
+
+The channel captured at edge t leaves on the ring output at edge t+9, for every beam. The latency is 10 cycles, counted from the cycle in which a channel is on the sample pins to the cycle in which it is on the ring output pins. The block takes one channel every cycle without stalling, which is 64 complex weights and 64 complex multiply-accumulates per cycle.
+
+For every beam b of the ring output, with n the channel index:
+
+* ``ring_out_valid`` = 1 and ``ring_out_channel`` = n.
+* ``ring_out_i`` beam b = sat24(U_i(b) + sum over antennas a of P_i(a, b)), and ``ring_out_q`` alike with P_q and U_q.
+
+P(a, b) is the product of antenna a for beam b (below), U(b) is the upstream term of the ring buffer (below), and sat24 limits to the range -2^23 to 2^23-1. The eight products alone never exceed 21 bits, so only the upstream term can saturate a result.
+
+When ``ring_out_valid`` is 0, ``ring_out_channel``, ``ring_out_i`` and ``ring_out_q`` are 0.
+
+Tracking registers
+~~~~~~~~~~~~~~~~~~
+
+Every antenna a and beam b has four 32-bit tracking registers: start phase, start-phase rate, slope and slope rate. Each has a shadow copy, which the AXI4-Lite port writes and reads, a pending bit, and an active copy, which the weights use. There is also a 32-bit phase register and a flag, phase defined.
+
+All tracking-register events are timed at the edge at which the sample pins are captured (the feeder edge). A register write *enters at edge t* when it is placed beside the channel captured at edge t (see the AXI4-Lite section). Tile c applies both c+1 edges later, so every antenna sees a write and a frame start in the same order as they entered.
+
+The rules below are per antenna and beam. Right-hand sides use the values before the edge.
+
+Write
+   The bytes of the shadow register with their strobe set are replaced. If any strobe bit is set, the pending bit is set. A write with strobe 0000 changes nothing.
+
+Valid frame start, ``apply_hold`` = 0
+   ::
+
+      start'       = pend_start       ? shadow_start       : start + start_rate
+      start_rate'  = pend_start_rate  ? shadow_start_rate  : start_rate
+      slope'       = pend_slope       ? shadow_slope       : slope + slope_rate
+      slope_rate'  = pend_slope_rate  ? shadow_slope_rate  : slope_rate
+      phase'       = start'
+
+   Every pending bit clears. Note that a pending rate alone still advances start or slope by the old rate at this frame start.
+
+Valid frame start, ``apply_hold`` = 1
+   ``start' = start + start_rate`` and ``slope' = slope + slope_rate``. The rates and the pending bits are unchanged. ``phase' = start'``.
+
+Valid channel without frame start
+   ``phase' = phase + slope``. The active registers are unchanged.
+
+Cycle with ``smp_valid`` = 0
+   Nothing changes. ``smp_frame_start`` is ignored.
+
+Write entering in a frame-start cycle
+   The frame start uses the values before the edge. The write then lands in the shadow and sets its pending bit, which stays set, so the write is applied at the next valid frame start with ``apply_hold`` = 0.
+
+``apply_hold`` is bit 1 of the control register. A channel carries the value that the control register holds before its capture edge, and every tile uses that value, so a change of ``apply_hold`` never splits one frame start between antennas.
+
+The weight of a channel is taken from the phase register after that channel's update. The frame-start channel uses ``start'``, and the k-th valid channel after it uses ``start' + k*slope'``.
+
+Phase defined is cleared by ``rst_n`` and set at the first valid frame start after it, held or not. Until then every product of that antenna is 0, so the ring output carries only the upstream term. The frame-start channel that sets the flag already has its real weight.
+
+Sine-cosine and multiplier
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With p = phase[31:22], the weight of a channel is
+
+* C = round(511 * cos(2*pi*p/1024))
+* S = round(-511 * sin(2*pi*p/1024))
+
+each 10 bits signed, rounded to nearest with halves away from zero. The hardware builds them from the table T[j] = round(511 * cos(2*pi*j/1024)) for j = 0 to 256 (T[0] = 511, T[256] = 0), with q = p[9:8] and i = p[7:0]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - cos
+     - sin
+   * - 0
+     - T[i]
+     - T[256-i]
+   * - 1
+     - -T[256-i]
+     - T[i]
+   * - 2
+     - -T[i]
+     - -T[256-i]
+   * - 3
+     - T[256-i]
+     - -T[i]
+
+C = cos and S = -sin. This gives the same values as the formulas above.
+
+The product of antenna a for beam b, with I and Q the antenna's samples, is exact:
+
+* P_i = I*C - Q*S
+* P_q = I*S + Q*C
+
+Each fits 18 bits signed. Beams at or above the tile parameter ``BEAMS`` (8 by default) have zero products, so their ring output carries only the upstream term.
+
+Ring buffer
+-----------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+The ring buffer holds the upstream partial beams until the sample channel with the same index arrives. It has 256 addresses, and each holds one pair of channels: an even channel m and its odd partner m+1. Channel m is stored at address m[8:1] with tag m[9]. Every address has a written bit and a tag bit. All written bits are cleared by ``rst_n``.
+
+The upstream stream must come in pairs, an even channel followed by its odd partner, as in the sample stream. A ring channel captured at edge u (with ``ring_in_valid`` = 1) is handled as follows:
+
+* Even m is held in the even register. An even channel already held there is dropped and the sticky status bit unpaired is set.
+* Odd m whose even partner (same m[9:1]) is held forms a pair with it. The pair is written at edge u+2, or at u+3 if a read has the port at u+2. The write sets the written bit of address m[8:1] and stores the tag m[9]. The even register is then empty.
+* Odd m without its partner in the even register is dropped and unpaired is set. A different even channel held at that time stays held.
+
+Unpaired is set at edge u+1. A stream that is not in pairs loses channels this way. For example, an odd channel before its even partner is dropped and the even channel then waits for an odd partner that does not come.
+
+Every valid even sample channel n reads address n[8:1] at edge t+7, where t is its capture edge. The read clears the written bit of that address. It hits if, before edge t+7, the written bit is set and the tag equals n[9]. The read loads the pair register, which holds the last pair read.
+
+* Even n uses its own half of the pair if the read hit. Otherwise its upstream term is 0 and the sticky status bit underrun is set.
+* Odd n uses the pair register if the last valid even sample channel before it read address n[8:1] with tag n[9] and hit. Otherwise its upstream term is 0 and underrun is set. That even channel can be any number of cycles earlier.
+
+Underrun is set at the edge at which the channel leaves on the ring output (t+9). The upstream term U(b) is the beam-b field of ring channel n as received on ``ring_in_i`` and ``ring_in_q``.
+
+``upstream_enable`` (bit 0 of the control register) gates the term. While it is 0, U is 0 for every channel and underrun is never set, but writes and reads of the ring buffer still run, so the buffer stays consistent when it is set again. A channel uses the value that the control register holds before the channel's output edge t+9. The head of the ring runs with ``upstream_enable`` = 0.
+
+Lead window
+~~~~~~~~~~~
+
+For continuous streams in pairs, let the lead L be the capture edge of sample channel c minus the capture edge of ring channel c. Every channel gets its upstream term when
+
+   -2 <= L <= 508
+
+A positive lead means that the ring input is ahead of the samples. At L < -2 the pair can be written after its read (underrun). At L > 508 the pair for channel c+512 can be written to the same address before the read of channel c, and the tag mismatch then gives an underrun. Outside the window the outcome is not specified beyond these two cases.
+
+For streams with gaps the rule is per pair. The read of even channel n at edge t+7 hits if the pair's write edge (above) is earlier than t+7 and no other write or read of that address comes between them.
+
+One port, one address
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM port does one access per cycle.
+
+* A read and a pair write in the same cycle: the read takes the port and the write waits one cycle. This holds whatever the addresses. On one address, the read sees the address as it was before the write, and the write then sets the written bit again.
+* A write that lands before the read edge of its address is seen by that read.
+* With sample streams in pairs, reads come at most every second cycle, so a write waits at most one cycle. If even sample channels come in consecutive cycles, a new pair can be ready while a write still waits. The waiting write then takes the port, and the read of that cycle is dropped. It does not clear the written bit, and it counts as a read that missed, for the even channel and for an odd channel after it (upstream term 0, underrun set).
+
+Registers
+---------
+
+Address map
+~~~~~~~~~~~
+
+Addresses are byte addresses of ``s_axi_awaddr`` and ``s_axi_araddr``. Bits [1:0] are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - address
+     - register
+     - notes
+   * - 0x000 to 0x3FF
+     - tracking
+     - {antenna[2:0], beam[2:0], register[1:0], 2'b00}: 0 start phase, 1 start-phase rate, 2 slope, 3 slope rate
+   * - 0x800
+     - control
+     - read and write
+   * - 0x804
+     - status
+     - read, write 1 to clear
+   * - all others
+     - none
+     - SLVERR, a write changes nothing, read data 0
+
+The tracking address of antenna a, beam b and register r is 0x80*a + 0x10*b + 4*r. A tracking read returns the shadow copy. A tracking write or read with beam at or above ``BEAMS`` answers OKAY, writes nothing and reads 0 (this cannot happen with ``BEAMS`` = 8).
+
+Tracking registers
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - access
+     - reset
+     - meaning
+   * - start phase
+     - 31:0
+     - RW
+     - 0
+     - phase of the first channel of a frame
+   * - start-phase rate
+     - 31:0
+     - RW
+     - 0
+     - added to the start phase at every frame start
+   * - slope
+     - 31:0
+     - RW
+     - 0
+     - added to the phase at every later channel of the frame
+   * - slope rate
+     - 31:0
+     - RW
+     - 0
+     - added to the slope at every frame start
+
+The active copies, the pending bits and the phase register also reset to 0. They cannot be read.
+
+Control, 0x800
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - access
+     - reset
+     - meaning
+   * - 0
+     - ``upstream_enable``
+     - RW
+     - 0
+     - add the upstream term from the ring buffer
+   * - 1
+     - ``apply_hold``
+     - RW
+     - 0
+     - frame starts advance the active registers but leave pending writes waiting
+   * - 31:2
+     -
+     - RO
+     - 0
+     - read as 0
+
+Status, 0x804
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - access
+     - reset
+     - meaning
+   * - 0
+     - underrun
+     - W1C
+     - 0
+     - a channel got a zero upstream term because its pair was missing
+   * - 1
+     - apply_waiting
+     - RO
+     - 0
+     - a tracking write waits for a frame start
+   * - 2
+     - unpaired
+     - W1C
+     - 0
+     - a ring input channel was dropped for want of its partner
+   * - 31:3
+     -
+     - RO
+     - 0
+     - read as 0
+
+Apply_waiting is set at the edge at which a tracking write with a nonzero strobe enters. It is cleared at the capture edge of a valid frame start with ``apply_hold`` = 0, unless such a write enters at the same edge.
+
+A sticky bit is cleared by writing 1 to it. If the same edge sets the bit, it stays set.
+
+Control and status live in the core domain. They are reset by ``rst_n`` only.
+
+Byte strobes
+~~~~~~~~~~~~
+
+Only bytes with their ``s_axi_wstrb`` bit set are written. The control and status fields are all in byte 0, so a write with ``s_axi_wstrb[0]`` = 0 leaves them unchanged. Every write answers OKAY whatever its strobes, except at an unmapped address.
+
+AXI4-Lite slave
+---------------
+
+Transfers
+~~~~~~~~~
+
+The slave handles one transfer at a time. While it is idle and neither domain is in reset, it decides at each ``axi_clk`` edge:
+
+* If ``s_axi_awvalid`` and ``s_axi_wvalid`` are both 1, it takes the write. ``s_axi_awready`` and ``s_axi_wready`` are then 1 together for one cycle, and the write is accepted at the next ``axi_clk`` edge.
+* Otherwise, if ``s_axi_arvalid`` is 1, it takes the read. ``s_axi_arready`` is then 1 for one cycle, and the read is accepted at the next ``axi_clk`` edge.
+
+So a write and a read presented in the same cycle are served write first, and a read of the written register returns the new value. A write address without its data, or data without an address, is not taken, and a read presented beside it is. The ready signals are 0 at all other times.
+
+The core executes an accepted transfer at the first ``clk`` edge after the acceptance edge A, that is A+1:
+
+* A tracking write or read enters beside the channel captured at edge A+1.
+* A control or status write takes effect at edge A+1. A channel captured at A+2 or later carries the new ``apply_hold``, and a channel leaving at A+2 or later uses the new ``upstream_enable``.
+* A control or status read returns the value held before edge A+1.
+
+The response is held until its handshake. Its valid rises at edge A+2 for a write, for a read of control or status and for an unmapped address. For a tracking read ``s_axi_rvalid`` rises at A+4+2c, with c the column (antenna mod 4). The slave takes its next transfer only after the response handshake.
+
+Responses
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - response
+     - effect
+   * - tracking, control or status address
+     - OKAY
+     - as above
+   * - unmapped address
+     - SLVERR
+     - write ignored, ``s_axi_rdata`` = 0
+   * - ``rst_n`` overlaps the transfer (see Resets)
+     - SLVERR
+     - no write takes effect, ``s_axi_rdata`` = 0
+
+``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` are 0 while their valid is 0. ``s_axi_awprot`` and ``s_axi_arprot`` are ignored.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and active low. Each enters a two-flop synchronizer on its own clock. Every register behind it then resets synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - clears
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - tiles, feeder, register port, reduction, ring buffer written bits, even and pair registers, control, status
+   * - ``s_axi_aresetn``
+     - 4 ``axi_clk`` cycles
+     - the AXI4-Lite slave only
+
+Core reset
+~~~~~~~~~~
+
+Let a be the first edge that samples ``rst_n`` low and R the first edge that samples it high again (R >= a+8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edges
+     - held in reset
+   * - a+3 to R+2
+     - registers of the top (register port, control, status, reduction, ring buffer state, ring output)
+   * - a+4 to R+3
+     - feeder and ring input registers, so channels captured at these edges are ignored
+   * - a+5 to R+4
+     - tiles
+
+What is seen at the pins:
+
+* Channels captured at a-7 or earlier leave normally. Channels captured from a-6 to R+3 never leave. ``ring_out_valid`` is 0 from the output edge a+3 on.
+* The first sample channel and the first ring channel accepted are those captured at R+4. The sample one leaves at R+13.
+* After the reset every tracking register, active copy and pending bit is 0, phase defined is clear, control and status are 0, and every address of the ring buffer is unwritten. Products stay 0 until the first valid frame start.
+* ``axi_clk`` keeps running.
+
+The AXI4-Lite slave keeps ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` at 0 while the core is in reset. It raises no ready at an ``axi_clk`` edge from a+3 to R+2. A ready raised at a+1 or a+2 still completes its handshake, and that transfer answers SLVERR. After the reset a ready can rise at R+3 at the earliest.
+
+A transfer accepted at edge A, with ``rst_n`` alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - accepted at
+     - outcome
+   * - any write, a read of control, status or an unmapped address
+     - A <= a+1
+     - executed at A+1, normal response at A+2; the registers are then cleared by the reset
+   * - any write, a read of control, status or an unmapped address
+     - A >= a+2
+     - not executed, SLVERR (read data 0)
+   * - tracking read of column c
+     - A <= a-1-2c
+     - normal response with the data
+   * - tracking read of column c
+     - A >= a-2c
+     - SLVERR, read data 0
+   * - response already valid
+     - any
+     - held until its handshake, unchanged
+
+A SLVERR caused by the reset is given at the first ``axi_clk`` edge after acceptance, from a+3 on, at which no acknowledge has come from the core. An acknowledge seen at that edge wins, and the transfer answers normally. The slave then returns to idle.
+
+AXI4-Lite reset
+~~~~~~~~~~~~~~~
+
+Let α be the first ``axi_clk`` edge that samples ``s_axi_aresetn`` low and Ω the first that samples it high again, counted in ``axi_clk`` cycles (Ω >= α+4). The slave is held in reset at the ``axi_clk`` edges α+2 to Ω+1. As AXI requires, the master holds its valid signals at 0 while ``s_axi_aresetn`` is low.
+
+* From edge α+2 the ready signals, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0.
+* A transfer accepted at α+1 or earlier is still executed by the core. Its response is lost unless its handshake was done before α+2.
+* Tracking, control and status registers are unchanged. The ring output is unaffected.
+* The slave can raise a ready at edge Ω+2 at the earliest, and accept at Ω+3.
+
+Both resets
+~~~~~~~~~~~
+
+Each reset does its own part as above, and the slave takes no transfer while either is in effect. A transfer in flight follows the core reset's table until the AXI reset reaches the slave at α+2, and from then on its response is lost. Every register ends at its reset value either way. After both resets every output port has a known value. The ready and valid outputs are 0, the ring output is 0, ``scan_out`` is 0 and ``axi_clk_out`` runs.
+
+Tile ports
+----------
+
+The tile serves one antenna for all beams. Samples, control and the register bus enter on its west edge and leave registered on its east edge for the next tile of the row. Every port is on ``clk``. Edges are those of the tile's own outline, before the north row is mirrored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 6 8 8 54
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - synchronous reset from the top, active low, registered once more inside the tile
+   * - ``lane_in_i``, ``lane_in_q``
+     - in
+     - 32, 32
+     - west
+     - four slots of 8-bit signed samples, slot 0 (bits 7:0) is this tile's antenna
+   * - ``lane_in_valid``
+     - in
+     - 1
+     - west
+     - channel valid
+   * - ``lane_in_frame_start``
+     - in
+     - 1
+     - west
+     - frame start
+   * - ``lane_in_apply_hold``
+     - in
+     - 1
+     - west
+     - apply hold for this channel's frame start
+   * - ``lane_in_reg_write``, ``lane_in_reg_read``
+     - in
+     - 1, 1
+     - west
+     - register bus strobes, one-cycle pulses
+   * - ``lane_in_reg_select``
+     - in
+     - 4
+     - west
+     - one-hot column select, bit 0 selects this tile
+   * - ``lane_in_reg_address``
+     - in
+     - 5
+     - west
+     - {beam[2:0], register[1:0]}
+   * - ``lane_in_reg_write_data``
+     - in
+     - 32
+     - west
+     - write data
+   * - ``lane_in_reg_write_strobe``
+     - in
+     - 4
+     - west
+     - byte strobes
+   * - ``lane_out_*``
+     - out
+     - as in
+     - east
+     - registered copy of every ``lane_in_*`` field, with slots and select rotated: out slot k = in slot (k+1) mod 4, out select bit k = in select bit (k+1) mod 4
+   * - ``read_in_valid``, ``read_in_data``
+     - in
+     - 1, 32
+     - east
+     - read reply from the tile to the east, 0 at the last column
+   * - ``read_out_valid``, ``read_out_data``
+     - out
+     - 1, 32
+     - west
+     - registered, this tile's reply if it answers a read, else ``read_in_*``
+   * - ``prod_i``, ``prod_q``
+     - out
+     - 144, 144
+     - north
+     - products, beam b in bits 18b+17..18b, signed, registered
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - south
+     - scan chains, ``scan_out`` is 0 in the RTL
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - forces the tile's clock gates on
+
+Timing at the tile's pins, with s the edge at which the tile registers a lane value:
+
+* ``lane_out_*`` changes at s.
+* The tracking rules above apply at s, with ``lane_in_valid``, ``lane_in_frame_start`` and ``lane_in_apply_hold`` in place of the sample pins and the control register.
+* A write (``lane_in_reg_write`` with select bit 0) lands in the shadow at s. A read (``lane_in_reg_read`` with select bit 0) puts the shadow value on ``read_out_data`` with ``read_out_valid`` = 1 at s. At any other edge ``read_out_*`` copies ``read_in_*``. Only one read is outstanding at a time.
+* The products of the channel registered at s change at s+3. They are not specified for a channel with ``lane_in_valid`` = 0.
+
+The top drives tile 0 (antennas 0 to 3 in slots 0 to 3) and tile 4 (antennas 4 to 7) from the feeder, so tile c sees a channel c edges after tile 0, and tile c+4 c edges after tile 4. Column c's products of the channel captured at edge t change at t+c+4.
+
+The tile registers its ``rst_n`` once, so its logic is reset at the edge after each edge that samples the pin low. One such edge is enough. It clears the shadow, active and pending registers, the phase register, phase defined, ``lane_out_valid``, ``lane_out_reg_write``, ``lane_out_reg_read`` and ``read_out_valid``. Every clock gate's enable includes the reset, so gated registers clear too. Other lane fields and the sample and weight registers are not reset.
+
+Scan and test
+-------------
+
+In shift mode ``test_mode`` is 1 and ``scan_en`` is 1, and ``clk`` runs at 5 ns. ``test_mode`` forces every clock gate on, the ``axi_clk`` gate included, so every scan flop shifts on ``clk``. The top has 16 chains, the tile 4. Top chain j runs through a segment of the top's own flops, then chain j mod 4 of tile j div 4 and the same chain of tile (j div 4)+4. The chains are stitched by the flow, so in the RTL ``scan_out`` is 0.

@@ -1,0 +1,378 @@
+Essence-BF plan
+===============
+
+Essence-BF is the frequency-domain beamformer of one ring segment, built as an ASAP7 hard macro at 1.41 GHz (709 ps). Each cycle it takes one channel of eight antennas, weights every antenna for eight beams, sums the antennas per beam, adds the partial beam from the upstream chip and drives the result to the downstream chip. What the ports and registers do is specified in *Essence-BF interface*. This note covers the structure, the pipeline, the floorplan, the clocks and the budgets.
+
+The sizes and outlines below are first estimates. The first synthesis replaces them, and runs/ records the synthesis figures and the outlines derived from them.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - own cells, first estimate
+   * - tile
+     - ``bf_tile``
+     - ``u_tile_0`` to ``u_tile_7``, tile a serves antenna a
+     - 37,000
+   * - top
+     - ``essence_bf``
+     - one
+     - 28,000, plus six SRAMs
+
+* Beams per tile is the parameter ``BEAMS`` of ``bf_tile``, default 8, range 5 to 8. It is set once in the RTL and never overridden at an instance. We set it from the first synthesis to the value that comes nearest to 325,000 placed cells for the eight tiles and the top together. The figures stand in runs/. The top's ring ports are eight beams wide whatever ``BEAMS`` is.
+* Three wrappers hold every kit cell and macro: ``clock_gate`` (the ICG with test enable), ``sync_cell`` (two-flop synchronizer) and ``ring_bank`` (one ``fakeram_256x128``). No other module instantiates a kit cell.
+* Modes are ``func`` and ``shift``. Clocks are ``clk`` (port), ``axi_clk`` (generated at the top) and ``axi_clk_out`` (generated on its output port).
+
+Structure
+---------
+
+Tiles stand in two rows of four. Column c holds tile c in the south row and tile c+4 in the north row.
+
+* The **feeder** (rank R1) registers the sample port in a narrow column on the west side of the die. It drives tile 0 with antennas 0 to 3 and tile 4 with antennas 4 to 7, each as four 8-bit slots of a lane.
+* The **lane** enters each tile on its west edge and leaves it, registered, on its east edge to the next tile of the row. The outgoing slots are rotated by one, so slot 0 is always the receiving tile's own antenna. The one-cycle hop through each tile is the column delay: tile c sees a channel c cycles after tile 0. The lane also carries valid, frame start, ``apply_hold`` and the register bus, so a register write and ``apply_hold`` meet the same frame start in every tile.
+* The **register port** on ``clk`` executes the AXI4-Lite slave's transfers. It injects register-bus pulses into the feeder's lane registers and holds the control and status registers. Tracking-read replies return westward through the tiles of the row on their read ports.
+* Each **tile** computes its antenna's products for every beam (ranks R2 to R5) and drives them on its product edge, which faces the mid channel.
+* The **mid channel** between the tile rows holds the column adders. Column c adds tile c's and tile c+4's products to the partial sum arriving from column c-1, one column per rank (R6 to R9). Each stretch of the channel carries one partial sum, 19 to 21 bits for each beam and for I and Q. Valid, frame start and the channel index travel with it.
+* The **east band** holds the ring buffer's control, the pair register, the upstream addition, the saturation and the output registers (R10). Six ``ring_bank`` instances form the 256 x 768 ring buffer.
+
+Pipeline
+--------
+
+Stage budget
+~~~~~~~~~~~~
+
+A full stage has about 540 ps for logic and wire at SS, 0.63 V, 100 C:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 709
+   * - clock-to-output of a scan flop (typical load and slew)
+     - -95
+   * - setup
+     - -20
+   * - setup uncertainty
+     - -21
+   * - 5% OCV on the launch clock and data path
+     - -33
+   * - left for logic and wire
+     - about 540
+
+The flop figures come from the kit's SS Liberty at moderate slew and load. Paths through the SRAM carry a 10% derate, because its model is typical-only, and figures that rest on it are estimates.
+
+Ranks
+~~~~~
+
+Edges are counted from the edge t at which R1 captures channel n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 10 45 15
+
+   * - rank
+     - where
+     - edge
+     - contents
+     - logic and wire, planned (ps)
+   * - R1
+     - west column
+     - t
+     - feeder, lane registers of tiles 0 and 4
+     - input, see port budgets
+   * - lane
+     - tile c-1
+     - t+c
+     - lane_out register (counts as R1)
+     - 150 (lane hop across the tile)
+   * - R2
+     - tile c
+     - t+c+1
+     - phase register (frame-start mux, 32-bit add), sample register, phase defined, active registers
+     - 400 to 450
+   * - R3
+     - tile c
+     - t+c+2
+     - sine-cosine (fold, table, sign) into the weight register, sample register (the one that is cloned)
+     - 400
+   * - R4
+     - tile c
+     - t+c+3
+     - real products I*C, Q*S, I*S, Q*C, 18 bits each
+     - 450
+   * - R5
+     - tile c, product edge
+     - t+c+4
+     - I*C - Q*S and I*S + Q*C, product register
+     - 300 plus wire
+   * - R6 to R9
+     - mid channel, column c
+     - t+c+5
+     - column c adder: partial sum from the west plus the products of tiles c and c+4
+     - 350
+   * - R10
+     - east band
+     - t+9
+     - upstream term added, saturation to 24 bits, output register
+     - 400, then the output budget
+
+The ring buffer read runs beside the column adders. The control pipeline presents the address of every valid even channel so that the SRAM reads it at edge t+7 (an R8 edge), and the pair register captures the SRAM output at t+8 (R9). R10 adds the term at t+9.
+
+The phase accumulate is a single-cycle 32-bit add in a loop on R2. Each beam's accumulator is kept compact and uses a parallel-prefix adder. Each R3 sample register drives the partial products of every beam. It is cloned from placed timing by a scripted stage, and the result is proved equivalent to the RTL.
+
+Latency
+~~~~~~~
+
+R1 captures channel n at edge t, and R10 drives it out at edge t+9. The latency is therefore 10 cycles for every beam, counted from the cycle in which a channel is on the sample pins to the cycle in which it is on the ring output pins. The limit is 12. The latency report takes the figure from the bench's workload run, for every channel and beam.
+
+Stages and stage balance
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage-balance report measures these definitions:
+
+* Every register of the sample path has a rank. R1 is the feeder and every tile's lane_out register. R2 to R5 are the tile registers listed above. R6 to R9 are the column adders of columns 0 to 3, with the control-pipeline registers of the same edge. The SRAM's inputs count as R8 and the pair register as R9. R10 is the output register.
+* A path belongs to the stage named by the rank of its endpoint, across all tiles and columns. Stage R1->R2 holds the lane->lane and lane->R2 paths of every tile, the feeder->tile 0 and tile 4 paths, and the R2->R2 loops (phase accumulate, active registers). Stage R5->R6 holds tile 0 and tile 4 products into column 0. Stage R6->R7 holds column 0's sum and the products of tiles 1 and 5 into column 1, and so on up to R9->R10.
+* The slack of a stage is the worst setup slack of its paths over all bits, in ``func`` at SS, on the routed layout with extracted parasitics and 5% OCV.
+* The balance is the largest minus the smallest of the nine stage slacks, R1->R2 to R9->R10. The limit is 50 ps.
+* The input paths (pin->R1) and the output paths (R10->pin) are reported apart and are not in the balance. So are the register bus (shadow writes, read replies), the AXI4-Lite slave, the register port and the ring input registers.
+
+The report maps registers to ranks from the RTL hierarchy and register names, by a table kept beside the script. We balance stages by moving logic between ranks and by recovering area and Vt where a stage has slack, never by adding ranks.
+
+Port budgets
+------------
+
+Top
+~~~
+
+The external delays are the specification's limits. The internal figure is what is left for the buffer and wire between pin and register, after clock-to-output or setup, uncertainty and derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - external
+     - internal, planned
+   * - ``smp_*``
+     - west
+     - clk
+     - input 285 ps
+     - about 360 ps from pin to R1 in the west column
+   * - ``ring_in_*``
+     - north
+     - clk
+     - input 355 ps
+     - about 300 ps, for the run south over the north SRAM row on M5 and M7 to the ring input registers
+   * - ``ring_out_*``
+     - east
+     - clk
+     - output 320 ps
+     - about 350 ps from the R10 clock to the pin on the east edge
+   * - ``s_axi_*``
+     - south, west end
+     - axi_clk_out
+     - input and output 710 ps
+     - about 660 ps in and 690 ps out, less and more the clock offset d below
+
+The AXI4-Lite delays count from the ``axi_clk_out`` pin, with a period of 1,418 ps. Let d be the arrival of ``axi_clk_out`` at its pin minus the arrival of ``axi_clk`` at the slave's registers. Setup of the inputs loses d and setup of the outputs gains it. Hold is checked at every port with a minimum external delay of 0 ps, so input hold needs d above about -15 ps and output hold needs d below about 50 ps (clock-to-output plus wire, less the hold uncertainty). We drive ``axi_clk_out`` from the divider's gate through a short buffer chain beside the slave to keep d in that window.
+
+Tile
+~~~~
+
+The tile's budgets split the top's stages that cross its boundary. The clock OCV through a tile's own tree (about 20 ps) is counted in the crossing stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - crossing stage
+     - tile SDC
+     - inside the tile
+   * - ``lane_in_*``
+     - west
+     - R1->R2 (lane)
+     - input 180 ps
+     - about 460 ps from pin to lane_out and R2
+   * - ``lane_out_*``
+     - east
+     - R1->R2 (lane)
+     - output 510 ps
+     - at most 150 ps from clock to pin
+   * - ``read_in_*``
+     - east
+     - register bus
+     - input 180 ps
+     - as ``lane_in_*``
+   * - ``read_out_*``
+     - west
+     - register bus
+     - output 510 ps
+     - as ``lane_out_*``
+   * - ``prod_i``, ``prod_q``
+     - north
+     - R5->R6 to R8->R9
+     - output 530 ps
+     - at most 150 ps from clock to pin
+   * - ``rst_n``
+     - south
+     - reset tree
+     - input 450 ps
+     - about 200 ps to the tile's reset register
+   * - ``scan_*``, ``test_mode``
+     - south
+     - ``shift`` only
+     - input and output 2,000 ps
+     - static in ``func``
+
+The lane budget is a register-to-register path over two tiles: 150 ps from clock to the east pin of the upstream tile, about 10 ps across the 1 um gap, 20 ps of clock OCV, then 460 ps to the first register of the next tile, with setup and uncertainty. The input delay is 150 + 10 + 20 = 180 ps, and the output delay is 10 + 20 + 460 + 20 = 510 ps. The product budget leaves the column adder about 490 ps for its wire from the tile's product edge into the channel and its three-operand add.
+
+Floorplan
+---------
+
+The figures here are first estimates from the cell counts above. The first synthesis replaces them by the same formulas, and runs/ records the synthesis figures and the outlines that result.
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile's area is its standard-cell area over 72%. The cell area counts the 37,000 logic cells, about 3,400 scan flops, taps, the clock tree and repair buffers, which gives 4,450 to 4,950 um^2, so
+
+   A_tile = 4,950 / 0.72 = about 6,900 um^2
+
+The outline takes whole rows (0.270 um) and whole sites (0.054 um). Its aspect follows from the die's 1.4:1 (below): 400 rows by 1,185 sites, that is 63.99 x 108.00 um (6,911 um^2).
+
+Die
+~~~
+
+With tile width w and height h:
+
+   W = w_west + 4w + 3g + w_east
+
+   H = 2h + h_mid + 2h_strip
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - estimate
+     - reason
+   * - w_west
+     - 5 um
+     - feeder, AXI4-Lite slave, register port, synchronizers, divider
+   * - g
+     - 1 um
+     - gaps between tiles in a row, no cells, the lane crosses on M4 and M6
+   * - w_east
+     - 54.66 um
+     - three SRAMs of 16.72 um, each with a 1.5 um pin-access gap on its west
+   * - h_mid
+     - 9.99 um
+     - 37 rows
+   * - h_strip
+     - 0.54 um
+     - two rows
+
+Setting W = 1.4 H and w h = 6,900 um^2 gives h = 108 um and w = 64 um. Then W is about 319 um and H is 227.1 um, which we round up to about 228 um for whole rows at the edges. The die is about 319 x 228 um (1.40:1), with the long edges north and south.
+
+Tiles
+~~~~~
+
+The south row is placed R0 and the north row MX, so both rows' product edges face the mid channel and their south edges (reset and scan) face a strip. The lane runs west to east along both rows and crosses the 1 um gaps on M4 and M6 at the tiles' west and east edges.
+
+Mid channel
+~~~~~~~~~~~
+
+The channel is 37 rows (9.99 um). Its partial sum runs on M4 (48 nm pitch, 208 tracks) and M6 (64 nm pitch, 156 tracks), 364 tracks in all. The widest stretch carries 16 x 21 = 336 bits of partial sum plus 12 bits of control. Each column adder is placed between the product pins of its two tiles. Cells are kept out of the stretches between the column adders, and those keep-outs are sized last to set the top's utilization.
+
+West column and strips
+~~~~~~~~~~~~~~~~~~~~~~
+
+The west column, about 5 um wide, holds the feeder and the lane registers of tiles 0 and 4, the AXI4-Lite slave, the register port, the control and status registers, the synchronizers, the reset registers and the clock divider. The AXI4-Lite pins stand at the west end of the south edge beside it.
+
+The north and south strips are about two rows each. They carry only the row's reset, ``scan_en``, ``test_mode`` and the scan links between chains, about 20 wires at their west end against about 34 tracks on M2, M4 and M6.
+
+East band
+~~~~~~~~~
+
+The six SRAMs (16.72 x 84 um, 269 pins on the west edge on M4, blocking M1 to M4) stand in two rows of three side by side, each with a 1.5 um pin-access gap on its west. The north row is placed R0 and the south row MX, so the read-data pins of both rows face the band between them. The band is about 60 um high and sits level with the mid channel. It holds the read capture, the pair register, the upstream addition, the saturation and the output registers. The ring input registers, the even and write registers and the written bits sit at its north end. The ring output runs to pins along the east edge, over the SRAMs on M6 where a pin lies beyond the band. The ring input comes from pins on the north edge above the band and runs south over the north SRAM row.
+
+Top utilization
+~~~~~~~~~~~~~~~
+
+Top utilization is the top's standard-cell area, taps included, over the core less the tiles, the SRAMs and the keep-outs:
+
+   U_top = A_top_cells / (A_core - 8 A_tile - 6 A_sram - A_keepout)
+
+At first estimate A_core = 319 x 228 = 72,730 um^2, the tiles take 55,290 um^2 and the SRAMs 8,430 um^2. The pin-access gaps (760 um^2) and the gaps between tiles (650 um^2) leave about 7,600 um^2. For 66% with about 3,900 um^2 of top cells, the placeable area must be about 5,900 um^2, so the keep-outs between the column adders take about 1,700 um^2 of the mid channel's 2,560 um^2. The measured top cell area from the first synthesis sets that figure.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+The tile routes M1 to M6 and the top M1 to M7, so the top crosses a tile only north to south on M7. M8 and M9 carry the top's power mesh, which reaches each tile's M6 straps and the SRAMs' M4 pins.
+
+Clocking
+--------
+
+* ``clk`` enters on the south edge. Every register of both levels is on ``clk``, except the AXI4-Lite slave. Each tile has its own clock tree, and the top's tree feeds the tiles' clock pins.
+* ``axi_clk`` is a generated clock on the output of the divider's clock gate. A flop toggles every ``clk`` cycle and drives the gate's enable, so ``axi_clk`` rises at every second rising edge of ``clk`` and falls at the following falling edge (edges 1, 2 and 5 of ``clk``). The flop is loaded with 0 only until the first core reset has been seen, and then toggles through later resets, so ``axi_clk`` never stops.
+* ``axi_clk_out`` is a generated clock on its output port, a copy of ``axi_clk``. The AXI4-Lite master runs on it, and the AXI4-Lite budgets count from that pin.
+* Transfers between ``axi_clk`` and ``clk`` registers are synchronous single-cycle paths and carry no exception.
+* In ``shift`` ``clk`` has a 5 ns period and ``test_mode`` forces every clock gate on through its test enable, the divider's gate included, so every scan flop shifts on ``clk``.
+* Uncertainty is 21 ps for setup and 8 ps for hold in both modes. Timing is closed at SS 0.63 V 100 C, hold also at FF, with 5% OCV.
+
+Resets
+------
+
+``rst_n`` enters a ``sync_cell`` on ``clk`` and ``s_axi_aresetn`` one on ``axi_clk``. Every register behind them resets synchronously, because the kit's scan flop has no asynchronous reset. The core reset is registered once at the top, once per tile row and once inside the tile. The feeder and the ring input registers take the reset one cycle later than the rest of the top, so that they accept nothing until the tiles are out of reset. Every clock gate's enable includes its domain's reset, so gated registers are reset too.
+
+The minimum lengths cover every pipeline and handshake that a reset must clear:
+
+* ``rst_n``, 8 ``clk`` cycles. The AXI4-Lite slave must see the core reset at an ``axi_clk`` edge (at least 2 cycles), the register port must drop its acknowledge, and every gated register needs one edge with its gate open. The delay of the tile's reset tree does not shorten the pulse.
+* ``s_axi_aresetn``, 4 ``axi_clk`` cycles. The slave resets in one edge, but a tracking read accepted just before the reset still runs in the core and acknowledges up to 9 ``clk`` cycles after acceptance. With 4 cycles the next acceptance comes at least 14 ``clk`` cycles after the last, when that acknowledge has fallen.
+
+Scan
+----
+
+The tile has 4 chains and the top 16. Top chain j runs through a segment of the top's own flops, then chain j mod 4 of tile j div 4 and the same chain of tile (j div 4)+4. The tile's chains are balanced within 10%, and the top's segments are one sixteenth of its flops each, so the top's chains are balanced within 10% as well. ``scan_en`` and ``test_mode`` are ports at both levels. The scan ports stand in the RTL, tied off until the flow stitches the chains.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - tile
+     - top
+   * - utilization
+     - 72%
+     - 66% (definition above)
+   * - SLVT cells
+     - at most 32%
+     - at most 32%
+   * - static IR drop
+     - 1.0%
+     - 2.0%
+   * - routing layers
+     - M1 to M6
+     - M1 to M7, power on M8 and M9
+
+The IR-drop limit of 3% is shared between the levels, since their drops add. Each SRAM is taken at 3.5 mW at full rate, 21 mW for the six. LVT and RVT cells are free.
+
+Change from the first plan
+--------------------------
+
+The first plan fed the tiles from the north and south strips. The feeder's column delays, the register bus and the chained read data ran along the strips, which were sized from their wires at about 22 rows each. Two faults followed:
+
+* With strips that wide, the top's placeable area was about twice its cell area, so the top could not reach 66%.
+* ``apply_hold`` was taken from the control register when a column saw its frame start. A change of ``apply_hold`` between the frame starts of two columns applied a steering update in some antennas and not in others.
+
+We now pass the lane through the tiles. The column delay is the lane register in each tile, ``apply_hold`` travels in the lane beside the samples, and the strips shrink to about two rows. The feeder, the AXI4-Lite slave, the register port and the synchronizers move to the west column. The lane and the read reply add about 150 flops to each tile.
