@@ -1,0 +1,6 @@
+# SYNTHESIS AND LAYOUT COMMANDS
+# Every call pins its thread count, so that runs repeat exactly.
+THREADS ?= 8
+SYNTH = gatesyn tools/synth.tcl
+SYNTH_EFFORT ?= medium
+PNR = laypnr -exit -no_splash -threads $(THREADS)
