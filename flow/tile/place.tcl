@@ -1,0 +1,41 @@
+source flow/common/setup.tcl
+read_db $::env(IN)
+source flow/common/design.tcl
+source flow/tile/layers.tcl
+read_sdc constraints/bf_tile.flow.sdc
+
+# GLOBAL PLACEMENT
+# Target density a little above the utilization, so cells spread evenly and leave room for the
+# clock tree and repair.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set density [expr {min(0.90, $cell_area / $core_area + 0.06)}]
+global_placement -timing_driven -density $density
+
+# PORT BUFFERS AND REPAIR
+# Setup is repaired here already, so that the clock tree starts from a placement that meets
+# the clock on estimated wires.
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup
+
+# DETAILED PLACEMENT
+detailed_placement
+improve_placement
+check_placement
+
+# TIMING AT PLACEMENT
+# Clocks are ideal until the tree is built.
+estimate_parasitics -placement
+source flow/common/reports.tcl
+
+write_db $::env(OUT)/bf_tile.odb
+write_def $::env(OUT)/bf_tile.def
