@@ -82,7 +82,7 @@ The plan was reviewed against the specification's targets by working concrete ca
    * - 14
      - A lead of exactly the write pipeline put a read and a pair write on one address in one cycle.
      - minor
-     - The read takes the port and sees the address before the write, and the write waits one cycle. The lead window (-2 to 508) allows for that wait.
+     - The read takes the port and sees the address before the write, and the write waits one cycle. The lead window (-3 to 508) allows for that wait.
      - bench run test=ring_lead
    * - 15
      - The mid channel's 620 tracks counted M2 under cells. M4 and M6 give about 364 tracks for a bus of 304 to 336 bits.

@@ -44,9 +44,9 @@ Ring
 Lead
 ~~~~
 
-Each block needs the upstream partial beam of a channel a little before or well before its own samples of that channel. The lead window is stated in *Essence-BF interface*, section Ring buffer: the capture of sample channel c may come from 2 cycles before to 508 cycles after the capture of ring channel c.
+Each block needs the upstream partial beam of a channel a little before or well before its own samples of that channel. The lead window is stated in *Essence-BF interface*, section Ring buffer: the capture of sample channel c may come from 3 cycles before to 508 cycles after the capture of ring channel c.
 
-A block drives channel c on its ring output in the cycle ending 10 edges after it captured the samples of c. With r register stages on the ring between two blocks, the next block captures ring channel c at t + 10 + r, where t is the first block's sample capture edge. The window then requires the next block's samples of channel c to come 8 + r to 518 + r cycles after the first block's. The chip's sample distribution must delay each block's samples by such a step behind the previous block's. A step of 8 + r plus a few cycles keeps the ring buffer nearly empty.
+A block drives channel c on its ring output in the cycle ending 10 edges after it captured the samples of c. With r register stages on the ring between two blocks, the next block captures ring channel c at t + 10 + r, where t is the first block's sample capture edge. The window then requires the next block's samples of channel c to come 7 + r to 518 + r cycles after the first block's. The chip's sample distribution must delay each block's samples by such a step behind the previous block's. A step of 7 + r plus a few cycles keeps the ring buffer nearly empty.
 
 Both streams must come in pairs, an even channel followed directly by its odd partner. The ring output of a block is in pairs if its sample input is.
 
@@ -70,7 +70,7 @@ Underrun and unpaired are sticky and are cleared by writing 1. Underrun reports 
 Reset sequencing
 ----------------
 
-* At power-up, hold both ``rst_n`` and ``s_axi_aresetn`` low. ``axi_clk_out`` starts a few ``clk`` cycles into the first ``rst_n``.
+* At power-up, hold both ``rst_n`` and ``s_axi_aresetn`` low. ``axi_clk_out`` starts 4 ``clk`` cycles into the first ``rst_n``.
 * Keep ``rst_n`` low for at least 8 ``clk`` cycles, and ``s_axi_aresetn`` low for at least 4 rising edges of ``axi_clk_out`` after it has started.
 * Release them in either order. The slave takes no transfer until both resets are over.
 * After ``rst_n`` the block drops every channel for a few cycles, the control and status registers and all tracking registers are 0, and the products stay 0 until the first valid frame start. Load the tracking registers and then set ``upstream_enable``.

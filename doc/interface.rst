@@ -195,7 +195,7 @@ Clocks
 
 ``clk`` has a period of 709 ps (1.41 GHz). Every register is on ``clk`` except the AXI4-Lite slave, which runs on ``axi_clk``. ``axi_clk`` is made by a clock gate on ``clk`` whose enable toggles every cycle. It rises at every second rising edge of ``clk`` and falls at the next falling edge, so it is high for a quarter of its 1,418 ps period. Only its rising edges are used.
 
-``axi_clk_out`` is ``axi_clk`` driven out of the block. The AXI4-Lite master must run on ``axi_clk_out``, and the AXI4-Lite port timing counts from that pin. ``axi_clk_out`` starts running during the first ``rst_n`` after power-up and never stops after that, through later resets of either domain included. Which ``clk`` edges are ``axi_clk`` edges is seen at ``axi_clk_out``.
+``axi_clk_out`` is ``axi_clk`` driven out of the block. The AXI4-Lite master must run on ``axi_clk_out``, and the AXI4-Lite port timing counts from that pin. ``axi_clk_out`` starts running during the first ``rst_n`` after power-up and never stops after that, through later resets of either domain included. Its first rising edge is the ``clk`` edge a+4, with a the first edge that samples that ``rst_n`` low (see Resets). Which ``clk`` edges are ``axi_clk`` edges is seen at ``axi_clk_out``.
 
 Transfers between ``axi_clk`` and ``clk`` registers are synchronous. There is no other clock.
 
@@ -308,28 +308,35 @@ The ring buffer holds the upstream partial beams until the sample channel with t
 The upstream stream must come in pairs, an even channel followed by its odd partner, as in the sample stream. A ring channel captured at edge u (with ``ring_in_valid`` = 1) is handled as follows:
 
 * Even m is held in the even register. An even channel already held there is dropped and the sticky status bit unpaired is set.
-* Odd m whose even partner (same m[9:1]) is held forms a pair with it. The pair is written at edge u+2, or at u+3 if a read has the port at u+2. The write sets the written bit of address m[8:1] and stores the tag m[9]. The even register is then empty.
+* Odd m whose even partner (same m[9:1]) is held forms a pair with it. The pair is written at edge u+2, or later if a read has the port at that edge (see One port, one address). The write sets the written bit of address m[8:1] and stores the tag m[9]. The even register is then empty.
 * Odd m without its partner in the even register is dropped and unpaired is set. A different even channel held at that time stays held.
 
-Unpaired is set at edge u+1. A stream that is not in pairs loses channels this way. For example, an odd channel before its even partner is dropped and the even channel then waits for an odd partner that does not come.
+The unpaired event is registered at edge u+1 and sets the status bit at edge u+6. A stream that is not in pairs loses channels this way. For example, an odd channel before its even partner is dropped and the even channel then waits for an odd partner that does not come.
 
 Every valid even sample channel n reads address n[8:1] at edge t+7, where t is its capture edge. The read clears the written bit of that address. It hits if, before edge t+7, the written bit is set and the tag equals n[9]. The read loads the pair register, which holds the last pair read.
 
 * Even n uses its own half of the pair if the read hit. Otherwise its upstream term is 0 and the sticky status bit underrun is set.
 * Odd n uses the pair register if the last valid even sample channel before it read address n[8:1] with tag n[9] and hit. Otherwise its upstream term is 0 and underrun is set. That even channel can be any number of cycles earlier.
 
-Underrun is set at the edge at which the channel leaves on the ring output (t+9). The upstream term U(b) is the beam-b field of ring channel n as received on ``ring_in_i`` and ``ring_in_q``.
+The underrun event of a channel is registered at its output edge t+9 and sets the status bit at edge t+14. The upstream term U(b) is the beam-b field of ring channel n as received on ``ring_in_i`` and ``ring_in_q``.
 
-``upstream_enable`` (bit 0 of the control register) gates the term. While it is 0, U is 0 for every channel and underrun is never set, but writes and reads of the ring buffer still run, so the buffer stays consistent when it is set again. A channel uses the value that the control register holds before the channel's output edge t+9. The head of the ring runs with ``upstream_enable`` = 0.
+``upstream_enable`` (bit 0 of the control register) gates the term. While it is 0, U is 0 for every channel and underrun is never set, but writes and reads of the ring buffer still run, so the buffer stays consistent when it is set again. The bit reaches the ring output through four registers, so a channel leaving at edge t+9 uses the value that the control register holds before edge t+5. The head of the ring runs with ``upstream_enable`` = 0.
 
 Lead window
 ~~~~~~~~~~~
 
 For continuous streams in pairs, let the lead L be the capture edge of sample channel c minus the capture edge of ring channel c. Every channel gets its upstream term when
 
-   -2 <= L <= 508
+   -3 <= L <= 508
 
-A positive lead means that the ring input is ahead of the samples. At L < -2 the pair can be written after its read (underrun). At L > 508 the pair for channel c+512 can be written to the same address before the read of channel c, and the tag mismatch then gives an underrun. Outside the window the outcome is not specified beyond these two cases.
+A positive lead means that the ring input is ahead of the samples. The window follows from the edges of an even channel c, captured on the ring input at u and on the sample pins at t = u+L:
+
+* The even channel is held at u+1, its odd partner is captured at u+1, the pair register of the write is loaded at u+2, and the SRAM write comes at u+3. With L even, the reads fall on the same edges as the writes, so every write waits one cycle and lands at u+4.
+* The read of c comes at t+7, the pair register loads at t+8, and the output register adds the term at t+9.
+* The read must come after the write. At L = -3 (odd) the write at u+3 precedes the read at u+4. At L = -2 (even) the write at u+4 precedes the read at u+5.
+* The read must come no later than the first attempt of the write of channel c+512 to the same address, at u+515, because a read and a write at the same edge are resolved for the read. At L = 508 the read comes exactly at u+515.
+
+One beyond each end every channel misses. At L = -4 every read comes before its pair is written, and at L = 509 every read comes after the pair of channel c+512 has replaced it. Each channel then gets a zero upstream term and sets underrun. The tag (channel bit 9) tells a pair from the one 512 channels away only when the channel index runs over 0 to 1023. With indices over 0 to 511 alone, a stream outside the window can add a pair of the wrong frame without setting underrun.
 
 For streams with gaps the rule is per pair. The read of even channel n at edge t+7 hits if the pair's write edge (above) is earlier than t+7 and no other write or read of that address comes between them.
 
@@ -338,7 +345,7 @@ One port, one address
 
 The SRAM port does one access per cycle.
 
-* A read and a pair write in the same cycle: the read takes the port and the write waits one cycle. This holds whatever the addresses. On one address, the read sees the address as it was before the write, and the write then sets the written bit again.
+* A read and a pair write at the same edge: the read takes the port and the write waits one cycle. This holds whatever the addresses. On one address, the read sees the address as it was before the write, and the write then sets the written bit again.
 * A write that lands before the read edge of its address is seen by that read.
 * With sample streams in pairs, reads come at most every second cycle, so a write waits at most one cycle. If even sample channels come in consecutive cycles, a new pair can be ready while a write still waits. The waiting write then takes the port, and the read of that cycle is dropped. It does not clear the written bit, and it counts as a read that missed, for the even channel and for an odd channel after it (upstream term 0, underrun set).
 
@@ -465,9 +472,9 @@ Status, 0x804
      - 0
      - read as 0
 
-Apply_waiting is set at the edge at which a tracking write with a nonzero strobe enters. It is cleared at the capture edge of a valid frame start with ``apply_hold`` = 0, unless such a write enters at the same edge.
+Apply_waiting is set one edge after a tracking write with a nonzero strobe enters. It is cleared one edge after the capture edge of a valid frame start with ``apply_hold`` = 0, unless such a write enters at that capture edge.
 
-A sticky bit is cleared by writing 1 to it. If the same edge sets the bit, it stays set.
+A sticky bit is cleared by writing 1 to it. If an event reaches the bit at the same edge as the clear, it stays set. Note that underrun and unpaired reach the status register 5 edges after the event (see Ring buffer), so an event shortly before a clear can set the bit again after it.
 
 Control and status live in the core domain. They are reset by ``rst_n`` only.
 
@@ -489,13 +496,13 @@ The slave handles one transfer at a time. While it is idle and neither domain is
 
 So a write and a read presented in the same cycle are served write first, and a read of the written register returns the new value. A write address without its data, or data without an address, is not taken, and a read presented beside it is. The ready signals are 0 at all other times.
 
-The core executes an accepted transfer at the first ``clk`` edge after the acceptance edge A, that is A+1:
+The core latches a transfer accepted at ``axi_clk`` edge A at the ``clk`` edge A+1 and executes it at A+2:
 
-* A tracking write or read enters beside the channel captured at edge A+1.
-* A control or status write takes effect at edge A+1. A channel captured at A+2 or later carries the new ``apply_hold``, and a channel leaving at A+2 or later uses the new ``upstream_enable``.
-* A control or status read returns the value held before edge A+1.
+* A tracking write or read enters beside the channel captured at edge A+2. Tile c writes the shadow, or puts it on its reply, at A+3+c.
+* A control or status write takes effect at edge A+2. A channel captured at A+3 or later carries the new ``apply_hold``, and a channel leaving at A+7 or later uses the new ``upstream_enable``.
+* A control or status read returns the value held before edge A+2.
 
-The response is held until its handshake. Its valid rises at edge A+2 for a write, for a read of control or status and for an unmapped address. For a tracking read ``s_axi_rvalid`` rises at A+4+2c, with c the column (antenna mod 4). The slave takes its next transfer only after the response handshake.
+The response is held until its handshake. Its valid rises at edge A+4 for a write, for a read of control or status and for an unmapped address. A tracking read of column c (antenna mod 4) reaches the core at A+4+2c, and ``s_axi_rvalid`` rises at A+6+2c. The slave takes its next transfer only after the response handshake.
 
 Responses
 ~~~~~~~~~
@@ -516,7 +523,7 @@ Responses
      - SLVERR
      - no write takes effect, ``s_axi_rdata`` = 0
 
-``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` are 0 while their valid is 0. ``s_axi_awprot`` and ``s_axi_arprot`` are ignored.
+``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` are defined only while their valid is 1. Between responses they keep the values of the last response. The AXI4-Lite reset sets both responses to OKAY, but ``s_axi_rdata`` is not reset and is unknown until the first read response. ``s_axi_awprot`` and ``s_axi_arprot`` are ignored.
 
 Resets
 ------
@@ -546,23 +553,23 @@ Let a be the first edge that samples ``rst_n`` low and R the first edge that sam
 
    * - edges
      - held in reset
-   * - a+3 to R+2
-     - registers of the top (register port, control, status, reduction, ring buffer state, ring output)
    * - a+4 to R+3
-     - feeder and ring input registers, so channels captured at these edges are ignored
+     - register port, control, status and the control pipeline beside the column adders
    * - a+5 to R+4
+     - feeder, ring input, ring buffer state (written bits, held even channel, pair hit) and ring output registers, so channels captured at these edges are ignored
+   * - a+6 to R+5
      - tiles
 
 What is seen at the pins:
 
-* Channels captured at a-7 or earlier leave normally. Channels captured from a-6 to R+3 never leave. ``ring_out_valid`` is 0 from the output edge a+3 on.
-* The first sample channel and the first ring channel accepted are those captured at R+4. The sample one leaves at R+13.
+* Channels captured at a-5 or earlier leave normally. Channels captured from a-4 to R+4 never leave. ``ring_out_valid`` is 0 from the output edge a+5 on.
+* The first sample channel and the first ring channel accepted are those captured at R+5. The sample one leaves at R+14.
 * After the reset every tracking register, active copy and pending bit is 0, phase defined is clear, control and status are 0, and every address of the ring buffer is unwritten. Products stay 0 until the first valid frame start.
 * ``axi_clk`` keeps running.
 
-The AXI4-Lite slave keeps ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` at 0 while the core is in reset. It raises no ready at an ``axi_clk`` edge from a+3 to R+2. A ready raised at a+1 or a+2 still completes its handshake, and that transfer answers SLVERR. After the reset a ready can rise at R+3 at the earliest.
+The AXI4-Lite slave sees the core reset through a register on ``axi_clk`` that samples the synchronizer's output. Let x be the first ``axi_clk`` edge at or after a+2. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 from x on, so no address handshake completes after x until the reset is over. The register port enters reset at a+4, after the last edge at which a handshake can complete, so no transfer is accepted while the logic behind the port is in reset. At x+2 a transfer that still waits for the core answers SLVERR with read data 0, and the slave returns to idle. After the reset a ready can rise at the first ``axi_clk`` edge at or after R+4 at the earliest.
 
-A transfer accepted at edge A, with ``rst_n`` alone:
+A transfer accepted at edge A, with ``rst_n`` alone, answers normally if the slave sees the core's acknowledge at x or earlier:
 
 .. list-table::
    :header-rows: 1
@@ -571,37 +578,37 @@ A transfer accepted at edge A, with ``rst_n`` alone:
      - accepted at
      - outcome
    * - any write, a read of control, status or an unmapped address
-     - A <= a+1
-     - executed at A+1, normal response at A+2; the registers are then cleared by the reset
+     - A <= x-4
+     - executed at A+2, normal response at A+4, the registers are then cleared by the reset
    * - any write, a read of control, status or an unmapped address
-     - A >= a+2
-     - not executed, SLVERR (read data 0)
+     - x-2 or x
+     - SLVERR (read data 0) at x+2. A write accepted at x-2 is executed at x and then cleared by the reset. One accepted at x reaches the register port in reset and is dropped.
    * - tracking read of column c
-     - A <= a-1-2c
-     - normal response with the data
+     - A <= x-6-2c
+     - normal response with the data at A+6+2c
    * - tracking read of column c
-     - A >= a-2c
-     - SLVERR, read data 0
+     - x-4-2c to x
+     - SLVERR (read data 0) at x+2
    * - response already valid
      - any
      - held until its handshake, unchanged
 
-A SLVERR caused by the reset is given at the first ``axi_clk`` edge after acceptance, from a+3 on, at which no acknowledge has come from the core. An acknowledge seen at that edge wins, and the transfer answers normally. The slave then returns to idle.
-
 AXI4-Lite reset
 ~~~~~~~~~~~~~~~
 
-Let α be the first ``axi_clk`` edge that samples ``s_axi_aresetn`` low and Ω the first that samples it high again, counted in ``axi_clk`` cycles (Ω >= α+4). The slave is held in reset at the ``axi_clk`` edges α+2 to Ω+1. As AXI requires, the master holds its valid signals at 0 while ``s_axi_aresetn`` is low.
+Let α be the first ``axi_clk`` edge that samples ``s_axi_aresetn`` low and Ω the first that samples it high again, counted in ``axi_clk`` cycles (Ω >= α+4). The slave is held in reset at the ``axi_clk`` edges α+3 to Ω+2. As AXI requires, the master holds its valid signals at 0 while ``s_axi_aresetn`` is low.
 
-* From edge α+2 the ready signals, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0.
-* A transfer accepted at α+1 or earlier is still executed by the core. Its response is lost unless its handshake was done before α+2.
+* From edge α+2 the ready signals are 0, and from edge α+3 ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0.
+* A transfer accepted before the reset is still executed by the core, because the core sees the request at the first ``clk`` edge after acceptance. Its response is lost unless its handshake completed at α+2 or earlier.
 * Tracking, control and status registers are unchanged. The ring output is unaffected.
-* The slave can raise a ready at edge Ω+2 at the earliest, and accept at Ω+3.
+* The slave can raise a ready at edge Ω+3 at the earliest, and accept at Ω+4.
+
+At power-up ``axi_clk`` starts at ``clk`` edge a+4 of the first ``rst_n``, and its first edge is α. So ``s_axi_aresetn`` must be low over at least the first 4 ``axi_clk`` edges.
 
 Both resets
 ~~~~~~~~~~~
 
-Each reset does its own part as above, and the slave takes no transfer while either is in effect. A transfer in flight follows the core reset's table until the AXI reset reaches the slave at α+2, and from then on its response is lost. Every register ends at its reset value either way. After both resets every output port has a known value. The ready and valid outputs are 0, the ring output is 0, ``scan_out`` is 0 and ``axi_clk_out`` runs.
+Each reset does its own part as above, and the slave takes no transfer while either is in effect. A transfer in flight follows the core reset's table until the AXI reset reaches the slave at α+3, and from then on its response is lost. Every register ends at its reset value either way. After both resets every output port except ``s_axi_rdata`` has a known value. The ready and valid outputs are 0, the responses are OKAY, the ring output is 0, ``scan_out`` is 0 and ``axi_clk_out`` runs.
 
 Tile ports
 ----------
@@ -712,12 +719,12 @@ Timing at the tile's pins, with s the edge at which the tile registers a lane va
 
 * ``lane_out_*`` changes at s.
 * The tracking rules above apply at s, with ``lane_in_valid``, ``lane_in_frame_start`` and ``lane_in_apply_hold`` in place of the sample pins and the control register.
-* A write (``lane_in_reg_write`` with select bit 0) lands in the shadow at s. A read (``lane_in_reg_read`` with select bit 0) puts the shadow value on ``read_out_data`` with ``read_out_valid`` = 1 at s. At any other edge ``read_out_*`` copies ``read_in_*``. Only one read is outstanding at a time.
+* A write (``lane_in_reg_write`` with select bit 0) lands in the shadow at s. A read (``lane_in_reg_read`` with select bit 0) puts the shadow value on ``read_out_data`` with ``read_out_valid`` = 1 at s. A read and a write of the same register at the same edge return the value before the write. At any other edge ``read_out_*`` copies ``read_in_*``. Only one read is outstanding at a time.
 * The products of the channel registered at s change at s+3. They are not specified for a channel with ``lane_in_valid`` = 0.
 
 The top drives tile 0 (antennas 0 to 3 in slots 0 to 3) and tile 4 (antennas 4 to 7) from the feeder, so tile c sees a channel c edges after tile 0, and tile c+4 c edges after tile 4. Column c's products of the channel captured at edge t change at t+c+4.
 
-The tile registers its ``rst_n`` once, so its logic is reset at the edge after each edge that samples the pin low. One such edge is enough. It clears the shadow, active and pending registers, the phase register, phase defined, ``lane_out_valid``, ``lane_out_reg_write``, ``lane_out_reg_read`` and ``read_out_valid``. Every clock gate's enable includes the reset, so gated registers clear too. Other lane fields and the sample and weight registers are not reset.
+The tile registers its ``rst_n`` once, so its logic is reset at the edge after each edge that samples the pin low. One such edge is enough. It clears the shadow, active and pending registers, the phase register, phase defined, ``lane_out_valid``, ``lane_out_frame_start``, ``lane_out_apply_hold``, ``lane_out_reg_write``, ``lane_out_reg_read`` and ``read_out_valid``. Every clock gate's enable includes the reset, so gated registers clear too. Other lane fields and the sample and weight registers are not reset.
 
 Scan and test
 -------------

@@ -331,12 +331,12 @@ Clocking
 Resets
 ------
 
-``rst_n`` enters a ``sync_cell`` on ``clk`` and ``s_axi_aresetn`` one on ``axi_clk``. Every register behind them resets synchronously, because the kit's scan flop has no asynchronous reset. The core reset is registered once at the top, once per tile row and once inside the tile. The feeder and the ring input registers take the reset one cycle later than the rest of the top, so that they accept nothing until the tiles are out of reset. Every clock gate's enable includes its domain's reset, so gated registers are reset too.
+``rst_n`` enters a ``sync_cell`` on ``clk`` and ``s_axi_aresetn`` one on ``axi_clk``. Every register behind them resets synchronously, because the kit's scan flop has no asynchronous reset. The core reset is registered twice at the top, once per tile row and once inside the tile. The AXI4-Lite slave samples the synchronizer's output on ``axi_clk`` and closes its readies by the first ``axi_clk`` edge at or after a+2, so the second register keeps the register port out of reset until no handshake can complete any more, whatever the phase of ``axi_clk``. The feeder and the ring input registers take the reset one cycle later than the rest of the top, so that they accept nothing until the tiles are out of reset. Every clock gate's enable includes its domain's reset, so gated registers are reset too.
 
 The minimum lengths cover every pipeline and handshake that a reset must clear:
 
-* ``rst_n``, 8 ``clk`` cycles. The AXI4-Lite slave must see the core reset at an ``axi_clk`` edge (at least 2 cycles), the register port must drop its acknowledge, and every gated register needs one edge with its gate open. The delay of the tile's reset tree does not shorten the pulse.
-* ``s_axi_aresetn``, 4 ``axi_clk`` cycles. The slave resets in one edge, but a tracking read accepted just before the reset still runs in the core and acknowledges up to 9 ``clk`` cycles after acceptance. With 4 cycles the next acceptance comes at least 14 ``clk`` cycles after the last, when that acknowledge has fallen.
+* ``rst_n``, 8 ``clk`` cycles. The AXI4-Lite slave must see the core reset at an ``axi_clk`` edge (at least 2 cycles) and drop a waiting request, up to 5 edges after the first edge that samples ``rst_n`` low, before the register port leaves reset. The register port must drop its acknowledge, and every gated register needs one edge with its gate open. The delay of the tile's reset tree does not shorten the pulse.
+* ``s_axi_aresetn``, 4 ``axi_clk`` cycles. The slave resets in one edge, but a tracking read accepted just before the reset still runs in the core and finishes up to 10 ``clk`` cycles after acceptance. With 4 cycles the next acceptance comes at least 16 ``clk`` cycles after the last, when the core has finished it.
 
 Scan
 ----

@@ -26,8 +26,14 @@ module bf_reset (
 
   assign core_reset_early = !core_reset_n_sync;
 
+  // The core logic enters reset two edges after the synchronizer, so that the
+  // AXI slave, which sees the synchronizer's output on its own clock, has
+  // closed its readies by then whatever the phase of axi_clk.
+  logic core_reset_delayed;
+
   always_ff @(posedge clock) begin
-    core_reset <= !core_reset_n_sync;
+    core_reset_delayed <= !core_reset_n_sync;
+    core_reset <= core_reset_delayed;
   end
 
   // Each copy is one register after core_reset, so that the feeder accepts its
@@ -48,7 +54,7 @@ module bf_reset (
 
   always_ff @(posedge axi_clock) begin
     axi_reset <= !axi_reset_n_sync;
-    core_reset_axi <= core_reset;
+    core_reset_axi <= core_reset_early;
   end
 
 endmodule
