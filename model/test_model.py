@@ -301,16 +301,16 @@ def core_reset_at_the_pins():
     responses = {}
     outputs = []
     for cycle in range(75):
-        access = ("write", bf.CONTROL_ADDRESS, 0x1, 0xF) if cycle in (22, 23) else None
+        access = ("write", bf.CONTROL_ADDRESS, 0x1, 0xF) if cycle in (23, 24) else None
         outputs.append(model.step(schedule.get(cycle), access))
         responses[cycle] = model.response
     shown = [cycle for cycle, _ in valid_outputs(outputs)]
-    # a = 20, R = 28: captures up to a-7 and from R+4 leave, ten cycles later
-    expect(shown == list(range(10, 24)) + list(range(42, 70)), f"valid output cycles {shown}")
-    expect(outputs[42]["ring_out_channel"] == 32, "first channel after the reset")
-    expect(all(out["ring_out_i"] == 0 and out["ring_out_q"] == 0 for out in outputs[42:]),
+    # a = 20, R = 28: captures up to a-6 and from R+5 leave, ten cycles later
+    expect(shown == list(range(10, 25)) + list(range(43, 70)), f"valid output cycles {shown}")
+    expect(outputs[43]["ring_out_channel"] == 33, "first channel after the reset")
+    expect(all(out["ring_out_i"] == 0 and out["ring_out_q"] == 0 for out in outputs[43:]),
            "zero products until a frame start")
-    expect(responses[22] == ("OKAY", 0) and responses[23] == ("SLVERR", 0), f"responses {responses[22]} {responses[23]}")
+    expect(responses[23] == ("OKAY", 0) and responses[24] == ("SLVERR", 0), f"responses {responses[23]} {responses[24]}")
     expect(model.read(bf.CONTROL_ADDRESS) == ("OKAY", 0), "control cleared")
     expect(model.read(tracking_address(0, 0, bf.START)) == ("OKAY", 0), "shadow cleared")
     expect(not model.tiles[0].phase_defined, "phase undefined after the reset")
