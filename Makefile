@@ -7,6 +7,8 @@ include tools/tools.mk
 include tools/sim.mk
 include flow/tile.mk
 include flow/top.mk
+include scripts/reports.mk
+include tools/reports.mk
 
 .PHONY: all test ci model bench synth place signoff-early check-floorplan clean
 

@@ -1,0 +1,117 @@
+# MEASUREMENT REPORTS
+# Reports that run the timer or the simulator stand in tools/reports.mk. Each NAME-fault target
+# must see its check fail on a bad input from tests/cases/.
+
+REPORT_DIR = $(BUILD)/reports
+REPORT_FAULT_DIR = $(REPORT_DIR)/fault
+PYTHON ?= python3
+REPORT_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+REPORT_SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+REPORT_TILE_LEF = $(TILE_DIR)/views/bf_tile.lef
+
+# LEVEL FILES
+# A level is read from its final netlist and parasitics once both exist, else from its placement.
+TILE_FINAL_NETLIST ?= $(TILE_DIR)/final/bf_tile.v
+TILE_FINAL_SPEF ?= $(TILE_DIR)/final/bf_tile.spef
+TILE_FINAL_DEF ?= $(TILE_DIR)/final/bf_tile.def
+TILE_PLACED_DEF ?= $(TILE_DIR)/place/bf_tile.def
+TOP_FINAL_NETLIST ?= $(TOP_DIR)/final/essence_bf.v
+TOP_FINAL_SPEF ?= $(TOP_DIR)/final/essence_bf.spef
+TOP_FINAL_DEF ?= $(TOP_DIR)/final/essence_bf.def
+TOP_PLACED_DEF ?= $(TOP_DIR)/place/essence_bf.def
+
+tile_final = $(and $(wildcard $(TILE_FINAL_NETLIST)),$(wildcard $(TILE_FINAL_SPEF)))
+top_final = $(and $(wildcard $(TOP_FINAL_NETLIST)),$(wildcard $(TOP_FINAL_SPEF)))
+
+REPORT_TARGETS = latency-report stage-balance flat-timing slvt-share four-state-reset clock-report
+REPORT_FAULTS = $(addsuffix -fault,$(REPORT_TARGETS))
+
+.PHONY: reports report-faults $(REPORT_TARGETS) $(REPORT_FAULTS)
+
+# Every report runs; the target fails afterwards if any failed.
+REPORT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+reports:
+	@failed=""; \
+	for target in $(REPORT_TARGETS); do $(REPORT_MAKE) $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "reports failed:$$failed"; exit 1; fi
+
+report-faults:
+	@failed=""; \
+	for target in $(REPORT_FAULTS); do $(REPORT_MAKE) $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "fault demonstrations failed:$$failed"; exit 1; fi
+
+# LATENCY
+# Register stages from the sample pins to the ring output, on the synthesized netlists until the
+# final ones exist, and the bench's measured figure.
+LATENCY = $(PYTHON) scripts/latency_report.py $(addprefix --lef ,$(REPORT_CELL_LEFS) $(REPORT_SRAM_LEF))
+latency_tile_netlist = $(or $(wildcard $(TILE_FINAL_NETLIST)),$(TILE_DIR)/synth/bf_tile.v)
+latency_top_netlist = $(or $(wildcard $(TOP_FINAL_NETLIST)),$(TOP_DIR)/synth/essence_bf.v)
+
+latency-report:
+	$(LATENCY) --top-netlist $(latency_top_netlist) --tile-netlist $(latency_tile_netlist) \
+	  --bench-log $(BUILD)/bench/workload.log --rtl-dir rtl --report $(REPORT_DIR)/latency.rpt
+
+# One more register in front of a product bit of beam 5, and a bench that measured 11 cycles.
+latency-report-fault:
+	mkdir -p $(REPORT_FAULT_DIR)
+	$(PYTHON) tests/insert_register.py --netlist $(TILE_DIR)/synth/bf_tile.v \
+	  --register "$$(cat tests/cases/latency/extra_stage_register.txt)" > $(REPORT_FAULT_DIR)/bf_tile_extra_stage.v
+	if $(LATENCY) --top-netlist $(TOP_DIR)/synth/essence_bf.v --tile-netlist $(REPORT_FAULT_DIR)/bf_tile_extra_stage.v \
+	  --bench-log tests/cases/latency/workload_late.log --report $(REPORT_FAULT_DIR)/latency.rpt \
+	  > $(REPORT_FAULT_DIR)/latency.log; then \
+	  echo "latency-report-fault: the report passed a bad input"; exit 1; fi
+	test $$(grep -cE '^FAIL latency\.(beam5\.i|beams_identical|bench) ' $(REPORT_FAULT_DIR)/latency.log) -eq 3
+	grep '^FAIL' $(REPORT_FAULT_DIR)/latency.log
+
+# SLVT SHARE
+slvt_tile_def = $(or $(wildcard $(TILE_FINAL_DEF)),$(TILE_PLACED_DEF))
+slvt_top_def = $(or $(wildcard $(TOP_FINAL_DEF)),$(TOP_PLACED_DEF))
+
+slvt-share:
+	$(PYTHON) scripts/slvt_share.py --level tile=$(slvt_tile_def) --level top=$(slvt_top_def) \
+	  --report $(REPORT_DIR)/slvt_share.rpt
+
+# A tile at 60% SLVT, and a top whose cell list is cut short.
+slvt-share-fault:
+	mkdir -p $(REPORT_FAULT_DIR)
+	if $(PYTHON) scripts/slvt_share.py --level tile=tests/cases/slvt_share/slvt_heavy.def \
+	  --level top=tests/cases/slvt_share/short_components.def --report $(REPORT_FAULT_DIR)/slvt_share.rpt \
+	  > $(REPORT_FAULT_DIR)/slvt_share.log; then \
+	  echo "slvt-share-fault: the report passed a bad input"; exit 1; fi
+	test $$(grep -cE '^FAIL slvt\.(tile|top) ' $(REPORT_FAULT_DIR)/slvt_share.log) -eq 2
+	grep '^FAIL' $(REPORT_FAULT_DIR)/slvt_share.log
+
+# STAGE BALANCE
+# A session whose R4->R5 stage has 100 ps more slack than the rest, with a register the table lacks.
+stage-balance-fault:
+	mkdir -p $(REPORT_FAULT_DIR)
+	if $(PYTHON) scripts/stage_balance.py --session tests/cases/stage_balance/unbalanced \
+	  --report $(REPORT_FAULT_DIR)/stage_balance.rpt > $(REPORT_FAULT_DIR)/stage_balance.log; then \
+	  echo "stage-balance-fault: the report passed a bad input"; exit 1; fi
+	test $$(grep -cE '^FAIL stage\.(balance|rank_table) ' $(REPORT_FAULT_DIR)/stage_balance.log) -eq 2
+	grep '^FAIL' $(REPORT_FAULT_DIR)/stage_balance.log
+
+# FLAT TIMING
+# A fast-corner session with a hold miss across a tile edge, and a session that never ran.
+flat-timing-fault:
+	mkdir -p $(REPORT_FAULT_DIR)
+	if $(PYTHON) scripts/flat_timing.py --session func_ff=tests/cases/flat_timing/hold_miss \
+	  --session shift_ss=tests/cases/flat_timing/no_session --report $(REPORT_FAULT_DIR)/flat_timing.rpt \
+	  > $(REPORT_FAULT_DIR)/flat_timing.log; then \
+	  echo "flat-timing-fault: the report passed a bad input"; exit 1; fi
+	test $$(grep -cE '^FAIL flat\.(func_ff\.hold|func_ff\.hold_crossing|shift_ss) ' \
+	  $(REPORT_FAULT_DIR)/flat_timing.log) -eq 3
+	grep '^FAIL' $(REPORT_FAULT_DIR)/flat_timing.log
+
+# CLOCKS
+# A top with no clock tree, and a tile whose two flops are clocked 60 ps apart.
+clock-report-fault:
+	mkdir -p $(REPORT_FAULT_DIR)
+	if $(PYTHON) scripts/clock_report.py --tree tile=bf_tile:tests/cases/clock_report/tile_tree.v \
+	  --tree top=essence_bf:tests/cases/clock_report/top_no_tree.v $(addprefix --lef ,$(REPORT_CELL_LEFS)) \
+	  --tile-session tests/cases/clock_report/tile_session --flat-session tests/cases/clock_report/no_session \
+	  --report $(REPORT_FAULT_DIR)/clock_report.rpt > $(REPORT_FAULT_DIR)/clock_report.log; then \
+	  echo "clock-report-fault: the report passed a bad input"; exit 1; fi
+	test $$(grep -cE '^FAIL clock\.(top\.tree|tile\.skew) ' $(REPORT_FAULT_DIR)/clock_report.log) -eq 2
+	grep '^FAIL' $(REPORT_FAULT_DIR)/clock_report.log
