@@ -195,7 +195,7 @@ Clocks
 
 ``clk`` has a period of 709 ps (1.41 GHz). Every register is on ``clk`` except the AXI4-Lite slave, which runs on ``axi_clk``. ``axi_clk`` is made by a clock gate on ``clk`` whose enable toggles every cycle. It rises at every second rising edge of ``clk`` and falls at the next falling edge, so it is high for a quarter of its 1,418 ps period. Only its rising edges are used.
 
-``axi_clk_out`` is ``axi_clk`` driven out of the block. The AXI4-Lite master must run on ``axi_clk_out``, and the AXI4-Lite port timing counts from that pin. ``axi_clk_out`` starts running during the first ``rst_n`` after power-up and never stops after that, through later resets of either domain included. Its first rising edge is the ``clk`` edge a+4, with a the first edge that samples that ``rst_n`` low (see Resets). Which ``clk`` edges are ``axi_clk`` edges is seen at ``axi_clk_out``.
+``axi_clk_out`` is ``axi_clk`` driven out of the block. The AXI4-Lite master must run on ``axi_clk_out``, and the AXI4-Lite port timing counts from that pin. The divider's flop is loaded with 0 until the first core reset has been seen, and toggles for good from then on, through later resets of either domain included. From that cleared state the first rising edge of ``axi_clk_out`` is the ``clk`` edge a+4, with a the first edge that samples the first ``rst_n`` low (see Resets). From an arbitrary power-up state the divider may already run before the reset and then keeps its own phase. Which ``clk`` edges are ``axi_clk`` edges is therefore seen only at ``axi_clk_out``, and the master takes the phase from that pin.
 
 Transfers between ``axi_clk`` and ``clk`` registers are synchronous. There is no other clock.
 
@@ -523,7 +523,7 @@ Responses
      - SLVERR
      - no write takes effect, ``s_axi_rdata`` = 0
 
-``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` are defined only while their valid is 1. Between responses they keep the values of the last response. The AXI4-Lite reset sets both responses to OKAY, but ``s_axi_rdata`` is not reset and is unknown until the first read response. ``s_axi_awprot`` and ``s_axi_arprot`` are ignored.
+While its valid is 0, each of ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` keeps the value of the last response. The AXI4-Lite reset sets both responses to OKAY and leaves ``s_axi_rdata`` as it is, also when it drops a read response, so ``s_axi_rdata`` is unknown only until the first read response. ``s_axi_awprot`` and ``s_axi_arprot`` are ignored.
 
 Resets
 ------

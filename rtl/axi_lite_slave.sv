@@ -154,7 +154,7 @@ module axi_lite_slave (
 
   // Read data
   always_ff @(posedge clock) begin
-    if (state == WAIT_CORE && !request_write && (core_reset || acknowledge)) begin
+    if (!axi_reset && state == WAIT_CORE && !request_write && (core_reset || acknowledge)) begin
       s_axi_rdata <= response_error ? 32'h0000_0000 : acknowledge_read_data;
     end
   end
