@@ -1,0 +1,512 @@
+# VIEWS
+# The kit's views come from the shared setup; the macros' are read here.
+proc read_macro_lefs {} {
+  global platform sram_master
+  read_lef $platform/lef/$sram_master.lef
+  read_lef $::env(TILE_LEF)
+}
+
+proc read_macro_libraries {} {
+  global platform sram_master
+  read_liberty $platform/lib/NLDM/$sram_master.lib
+  read_liberty $::env(TILE_LIB)
+}
+
+# UNITS
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc micron {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc ceil_div {value step} {
+  return [expr {($value + $step - 1) / $step}]
+}
+
+# QUERIES
+proc find_site {name} {
+  foreach library [[ord::get_db] getLibs] {
+    set site [$library findSite $name]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  error "site $name not found"
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc compare_names {a b} {
+  return [string compare -nocase [$a getName] [$b getName]]
+}
+
+proc cell_area_of {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  return $area
+}
+
+proc standard_cell_area {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      lappend cells $inst
+    }
+  }
+  return [cell_area_of $cells]
+}
+
+proc track_grid {layer_name} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[$block getTech] findLayer $layer_name]]
+  if {$grid eq "NULL"} {
+    error "no tracks on $layer_name"
+  }
+  return $grid
+}
+
+proc track_pitch {layer_name} {
+  set grid [track_grid $layer_name]
+  set direction [[[[ord::get_db_block] getTech] findLayer $layer_name] getDirection]
+  if {$direction eq "HORIZONTAL"} {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  return [micron $step]
+}
+
+# Lowest y at or above (up) or highest at or below (down) where a macro's pins on a horizontal layer fall on its tracks.
+proc snap_to_track {layer_name y orientation master_name direction} {
+  set master [[ord::get_db] findMaster $master_name]
+  set pin_center ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq $layer_name} {
+          set pin_center [expr {([$box yMin] + [$box yMax]) / 2}]
+          break
+        }
+      }
+      if {$pin_center ne ""} break
+    }
+    if {$pin_center ne ""} break
+  }
+  if {$pin_center eq ""} {
+    error "$master_name has no signal pin on $layer_name"
+  }
+  if {$orientation eq "MX"} {
+    set pin_center [expr {[$master getHeight] - $pin_center}]
+  }
+  lassign [[track_grid $layer_name] getGridPatternY 0] origin count step
+  set offset [expr {($y + $pin_center - $origin) % $step}]
+  if {$offset == 0} {
+    return $y
+  }
+  if {$direction eq "up"} {
+    return [expr {$y + $step - $offset}]
+  }
+  return [expr {$y - $offset}]
+}
+
+# Extent in x of a master's pins whose names match a pattern, in the master's own coordinates.
+proc master_pin_span {master pattern} {
+  set left ""
+  set right ""
+  foreach mterm [$master getMTerms] {
+    if {![string match $pattern [$mterm getName]]} {
+      continue
+    }
+    set box [$mterm getBBox]
+    if {$left eq "" || [$box xMin] < $left} { set left [$box xMin] }
+    if {$right eq "" || [$box xMax] > $right} { set right [$box xMax] }
+  }
+  if {$left eq ""} {
+    error "[$master getName] has no pins matching $pattern"
+  }
+  return [list $left $right]
+}
+
+# MID CHANNEL
+# Fences of one width, centred on each column's product pins and snapped to the sites.
+proc adder_fences {column_x center width origin site_width} {
+  return [lmap x $column_x {
+    set left [expr {$origin + round(double($x + $center - $width / 2 - $origin) / $site_width) * $site_width}]
+    list $left [expr {$left + $width}]
+  }]
+}
+
+proc channel_stretches {fences bottom top} {
+  set boxes {}
+  for {set column 0} {$column < [llength $fences] - 1} {incr column} {
+    lappend boxes [list [lindex $fences $column 1] $bottom [lindex $fences [expr {$column + 1}] 0] $top]
+  }
+  return $boxes
+}
+
+proc box_area {boxes} {
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set area [expr {$area + double($x2 - $x1) * ($y2 - $y1)}]
+  }
+  return $area
+}
+
+# Rows under a keep-out are split at its edges, as cut_rows does at macros.
+proc cut_rows_under {box} {
+  lassign $box x1 y1 x2 y2
+  set block [ord::get_db_block]
+  foreach row [lmap row [$block getRows] {set row}] {
+    set bounds [$row getBBox]
+    if {[$bounds yMin] >= $y2 || [$bounds yMax] <= $y1 || [$bounds xMin] >= $x2 || [$bounds xMax] <= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orientation [$row getOrient]
+    set left [$bounds xMin]
+    set right [$bounds xMax]
+    set y [$bounds yMin]
+    odb::dbRow_destroy $row
+    if {$x1 - $left >= $step} {
+      odb::dbRow_create $block ${name}_west $site $left $y $orientation HORIZONTAL [expr {($x1 - $left) / $step}] $step
+    }
+    set start [expr {$left + [ceil_div [expr {$x2 - $left}] $step] * $step}]
+    if {$right - $start >= $step} {
+      odb::dbRow_create $block ${name}_east $site $start $y $orientation HORIZONTAL [expr {($right - $start) / $step}] $step
+    }
+  }
+}
+
+# TAPS
+# Taps per row piece as the tap cell places them: one at each end, and one every two tap distances in between.
+proc tap_area_of_rows {core_width core_height row_height keepouts min_width tap_master distance_um} {
+  set master [[ord::get_db] findMaster $tap_master]
+  set tap_area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set tap_step [expr {2 * [um $distance_um]}]
+  set total 0.0
+  for {set y 0} {$y + $row_height <= $core_height} {incr y $row_height} {
+    set blocked {}
+    foreach box $keepouts {
+      lassign $box x1 y1 x2 y2
+      if {$y1 < $y + $row_height && $y2 > $y} {
+        lappend blocked [list $x1 $x2]
+      }
+    }
+    set start 0
+    foreach span [lsort -integer -index 0 $blocked] {
+      lassign $span x1 x2
+      if {$x1 - $start >= $min_width} {
+        set total [expr {$total + $tap_area * (2 + double($x1 - $start) / $tap_step)}]
+      }
+      set start [expr {max($start, $x2)}]
+    }
+    if {$core_width - $start >= $min_width} {
+      set total [expr {$total + $tap_area * (2 + double($core_width - $start) / $tap_step)}]
+    }
+  }
+  return $total
+}
+
+# LOGIC GROUPS
+# Synthesis keeps an instance's name on its registers only. A group is its registers (and macros, which root it but
+# are not members) with the logic in the fan-in of those and of its output ports. The result maps each group to its
+# cells and to the macros its fan-in reaches.
+proc cone_groups {registers_by_group {ports_by_group {}}} {
+  set owner [dict create]
+  set macros [dict create]
+  dict for {group registers} $registers_by_group {
+    dict set macros $group {}
+    set roots [get_pins -of_objects $registers -filter "direction == input"]
+    if {[dict exists $ports_by_group $group]} {
+      lappend roots {*}[dict get $ports_by_group $group]
+    }
+    set cone [get_fanin -to $roots -flat -only_cells]
+    foreach cell $cone {
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL" || $inst eq ""} {
+        continue
+      }
+      set name [$inst getName]
+      if {[$inst isBlock]} {
+        dict lappend macros $group $name
+      } elseif {![get_property $cell is_sequential]} {
+        dict set owner $name [expr {[dict exists $owner $name] && [dict get $owner $name] ne $group ? "" : $group}]
+      }
+    }
+  }
+  set cells [dict create]
+  set group_of_register [dict create]
+  dict for {group registers} $registers_by_group {
+    dict set cells $group {}
+    foreach register $registers {
+      dict set group_of_register [get_full_name $register] $group
+      set inst [sta::sta_to_db_inst $register]
+      if {![$inst isBlock]} {
+        dict lappend cells $group $inst
+      }
+    }
+  }
+
+  # Logic in the fan-in of several groups joins the one that most of its fan-out registers belong to.
+  set block [ord::get_db_block]
+  dict for {name group} $owner {
+    if {$group eq ""} {
+      set votes [dict create]
+      set outputs [get_pins -of_objects [sta::db_inst_to_sta [$block findInst $name]] -filter "direction == output"]
+      foreach endpoint [get_fanout -from $outputs -flat -endpoints_only] {
+        if {[regsub {/[^/]*$} [get_full_name $endpoint] "" register] && [dict exists $group_of_register $register]} {
+          dict incr votes [dict get $group_of_register $register]
+        }
+      }
+      if {[dict size $votes] == 0} {
+        continue
+      }
+      set group [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    }
+    dict lappend cells $group [$block findInst $name]
+  }
+
+  # Logic in no group's fan-in (that between registers and a tile, say) joins the group that drives most of it.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst isBlock] || [dict exists $owner $name] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set cell [sta::db_inst_to_sta $inst]
+    if {[get_property $cell is_sequential]} {
+      continue
+    }
+    set votes [dict create]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] == 0} {
+      continue
+    }
+    foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+      if {[regsub {/[^/]*$} [get_full_name $start] "" register] && [dict exists $group_of_register $register]} {
+        dict incr votes [dict get $group_of_register $register]
+      }
+    }
+    if {[dict size $votes] > 0} {
+      dict lappend cells [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0] $inst
+    }
+  }
+  return [dict map {group registers} $registers_by_group {
+    list [dict get $cells $group] [lsort -unique [dict get $macros $group]]
+  }]
+}
+
+# Cells whose names match any of the patterns. Macros among them (the SRAMs) root the fan-in but join no group.
+proc pattern_registers {group patterns} {
+  set registers [get_cells -quiet $patterns]
+  if {[llength $registers] == 0} {
+    error "no cells match the $group patterns {$patterns}"
+  }
+  return $registers
+}
+
+# Column adder registers by the name of their instance.
+proc column_adder_registers {pattern} {
+  set literal [string map {* ""} $pattern]
+  set registers_by_group [dict create]
+  foreach cell [get_cells -quiet $pattern] {
+    set name [get_full_name $cell]
+    set end [expr {[string first $literal $name] + [string length $literal]}]
+    if {[regexp -start $end -indices {[./]} $name separator]} {
+      set key [string range $name 0 [expr {[lindex $separator 0] - 1}]]
+    } else {
+      set key $name
+    }
+    dict lappend registers_by_group $key $cell
+  }
+  if {[dict size $registers_by_group] == 0} {
+    error "no cells match the column adder pattern $pattern"
+  }
+  return $registers_by_group
+}
+
+# A column adder's column is that of the two tiles whose products it adds, so no instance numbering is assumed.
+proc adder_columns {groups keys tile_by_index} {
+  set tile_index [dict create]
+  dict for {index tile} $tile_by_index {
+    dict set tile_index [$tile getName] $index
+  }
+  set result [dict create]
+  foreach key $keys {
+    lassign [dict get $groups $key] cells macros
+    set indexes {}
+    foreach name $macros {
+      if {[dict exists $tile_index $name]} {
+        lappend indexes [dict get $tile_index $name]
+      }
+    }
+    set column [lsort -unique [lmap index $indexes {expr {$index % 4}}]]
+    if {[llength $column] != 1 || [llength $indexes] != 2} {
+      error "column adder $key adds the products of tiles {$indexes}, expected the two tiles of one column"
+    }
+    if {[dict exists $result $column]} {
+      error "two column adders add the products of column $column"
+    }
+    dict set result $column $cells
+  }
+  return [lsort -stride 2 -integer -index 0 $result]
+}
+
+proc fence {name boxes cells} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach cell $cells {
+    $group addInst $cell
+  }
+}
+
+# PINS
+# Ports are spread evenly between two points of an edge, alternating over the given layers, each on a free track.
+proc place_edge_pins {ports edge layers from to} {
+  set names [lsort -dictionary [lmap port $ports {get_full_name $port}]]
+  set count [llength $names]
+  if {$count == 0} {
+    error "no ports for the $edge edge"
+  }
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0.0}]
+  set index 0
+  foreach name $names {
+    set along [expr {$from + $index * $step}]
+    switch $edge {
+      west  { set location [list 0 $along] }
+      east  { set location [list [micron [$die xMax]] $along] }
+      south { set location [list $along 0] }
+      north { set location [list $along [micron [$die yMax]]] }
+    }
+    place_pin -pin_name $name -layer [lindex $layers [expr {$index % [llength $layers]}]] \
+      -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+# Core area less macros with their halos and hard placement blockages, as the floorplan's utilization counts it.
+proc free_core_area {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lappend boxes [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+      set box [$blockage getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [expr {double([$core dx]) * [$core dy] - [union_area $boxes [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]]}]
+}
+
+# Area of the union of boxes within a clip box, over the grid their edges make.
+proc union_area {boxes clip} {
+  lassign $clip cx1 cy1 cx2 cy2
+  set xs [list $cx1 $cx2]
+  set ys [list $cy1 $cy2]
+  set clipped {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set x1 [expr {max($x1, $cx1)}]
+    set y1 [expr {max($y1, $cy1)}]
+    set x2 [expr {min($x2, $cx2)}]
+    set y2 [expr {min($y2, $cy2)}]
+    if {$x1 < $x2 && $y1 < $y2} {
+      lappend clipped [list $x1 $y1 $x2 $y2]
+      lappend xs $x1 $x2
+      lappend ys $y1 $y2
+    }
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set xa [lindex $xs $i]
+    set xb [lindex $xs [expr {$i + 1}]]
+    set spans {}
+    foreach box $clipped {
+      lassign $box x1 y1 x2 y2
+      if {$x1 <= $xa && $x2 >= $xb} {
+        lappend spans [list $y1 $y2]
+      }
+    }
+    set covered 0
+    set top ""
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span y1 y2
+      if {$top eq "" || $y1 > $top} {
+        incr covered [expr {$y2 - $y1}]
+        set top $y2
+      } elseif {$y2 > $top} {
+        incr covered [expr {$y2 - $top}]
+        set top $y2
+      }
+    }
+    set area [expr {$area + double($xb - $xa) * $covered}]
+  }
+  return $area
+}
+
+# Cells that joined after the fences were drawn (port and repair buffers, or logic of no group that the placer put
+# inside a fence) join the fence they stand in, so that legalization keeps them there.
+proc adopt_into_fences {} {
+  set block [ord::get_db_block]
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || [$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region [$block getRegions] {
+      foreach fence_box [$region getBoundaries] {
+        if {$x >= [$fence_box xMin] && $x < [$fence_box xMax] && $y >= [$fence_box yMin] && $y < [$fence_box yMax]} {
+          [$block findGroup [$region getName]] addInst $inst
+          incr adopted
+          break
+        }
+      }
+      if {[$inst getGroup] ne "NULL"} {
+        break
+      }
+    }
+  }
+  puts "fences: $adopted cells joined the fence they stand in"
+}

@@ -1,0 +1,54 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M8 and M9 have no resistance in the platform's RC set, which stops the grid analysis.
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+
+# CORE GRID
+# Rails on M1 and M2, M5 straps with one pair centred in the west column, M8 straps with one pair centred in the mid
+# channel, and M9 on top as the pins. Offsets count from the core's lower left corner. Vias from M5 up to M9 need a
+# wider cut pitch than pdngen picks, or the V6 to V8 spacing rules fail.
+set core [$block getCoreArea]
+set m5_pair [expr {2 * [dict get $m5_strap width] + [dict get $m5_strap spacing]}]
+set m5_offset [expr {[micron $west_width] / 2 - $m5_pair / 2}]
+set m8_pair [expr {2 * [dict get $m8_strap width] + [dict get $m8_strap spacing]}]
+set m8_offset [expr {fmod([micron [expr {($channel_bottom + $channel_top) / 2 - [$core yMin]}]] - $m8_pair / 2, [dict get $m8_strap pitch])}]
+set m9_offset [expr {[dict get $m9_strap pitch] / 4}]
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width $rail_width_um -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width_um -followpins
+add_pdn_stripe -grid top -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
+  -pitch [dict get $m5_strap pitch] -offset $m5_offset
+add_pdn_stripe -grid top -layer M8 -width [dict get $m8_strap width] -spacing [dict get $m8_strap spacing] \
+  -pitch [dict get $m8_strap pitch] -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -width [dict get $m9_strap width] -spacing [dict get $m9_strap spacing] \
+  -pitch [dict get $m9_strap pitch] -offset $m9_offset
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# TILES
+# The tile's supply pins are M6 straps: M7 straps over the tile join them to the M8 mesh.
+define_pdn_grid -name tiles -macro -cells $tile_master -grid_over_boundary -voltage_domains CORE
+add_pdn_stripe -grid tiles -layer M7 -width [dict get $m7_strap width] -spacing [dict get $m7_strap spacing] \
+  -pitch [dict get $m7_strap pitch] -offset [expr {[dict get $m7_strap pitch] / 2}]
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch 0.078
+
+# SRAMS
+# The SRAM's supply pins are M4 straps across its width: M5 straps over the SRAM join them to the M8 mesh.
+define_pdn_grid -name srams -macro -cells $sram_master -grid_over_boundary -voltage_domains CORE
+add_pdn_stripe -grid srams -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
+  -pitch [dict get $m5_strap pitch] -offset [dict get $m5_strap spacing]
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS

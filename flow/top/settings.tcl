@@ -1,0 +1,58 @@
+# KIT
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance_um 25
+
+# MACROS
+set tile_master bf_tile
+set sram_master fakeram_256x128
+set column_adder_match *u_column_*
+set west_column_logic {
+  u_feeder.* u_axi_lite_slave.* u_register_port.* u_clock_divider.*
+  u_reset.u_sync_* u_reset.core_reset* u_reset.axi_reset* u_reset.feeder_reset*
+}
+set west_column_ports {s_axi_* axi_clk_out}
+# The row copies of the reset stay free to sit near the tiles' reset pins in the strips.
+set band_logic {u_ring_input.* u_ring_buffer.* u_ring_output.* u_reset.band_reset*}
+set band_ports {ring_out_*}
+set control_logic {u_control_pipe.*}
+
+# FLOORPLAN
+set utilization_target 0.66
+set core_margin_um 1.0
+set strip_rows 4            ;# the row along the tiles is kept out; row cutting drops stacks of two rows or fewer
+set mid_channel_rows 37
+set west_column_um 5.0
+set tile_gap_um 1.0
+set sram_pin_gap_um 1.5
+set row_min_width_um 2.0
+set macro_row_halo_um 0.108
+set fence_density 0.75
+set lane_min_rows 3
+set cell_growth 1.12
+
+# PINS
+set west_pin_layers {M4}
+set north_pin_layers {M5 M7}
+set east_pin_layers {M6 M4}
+set south_pin_layers {M5}
+set pin_spacing_tracks 4
+
+# POWER
+set rail_width_um 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4}
+set m7_strap {width 0.544 spacing 0.3 pitch 10.8}
+set m8_strap {width 1.6 spacing 1.0 pitch 21.6}
+set m9_strap {width 1.6 spacing 1.0 pitch 21.6}
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PLACEMENT
+set place_density 0.72
+
+# PICTURE
+set image_resolution 0.1
