@@ -60,7 +60,8 @@
       "+test=resets_both +seed=2",
       "+test=resets_both +seed=7",
       "+test=axi_errors",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=power_up +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_0"

@@ -195,7 +195,7 @@ Clocks
 
 ``clk`` has a period of 709 ps (1.41 GHz). Every register is on ``clk`` except the AXI4-Lite slave, which runs on ``axi_clk``. ``axi_clk`` is made by a clock gate on ``clk`` whose enable toggles every cycle. It rises at every second rising edge of ``clk`` and falls at the next falling edge, so it is high for a quarter of its 1,418 ps period. Only its rising edges are used.
 
-``axi_clk_out`` is ``axi_clk`` driven out of the block. The AXI4-Lite master must run on ``axi_clk_out``, and the AXI4-Lite port timing counts from that pin. The divider's flop is loaded with 0 until the first core reset has been seen, and toggles for good from then on, through later resets of either domain included. From that cleared state the first rising edge of ``axi_clk_out`` is the ``clk`` edge a+4, with a the first edge that samples the first ``rst_n`` low (see Resets). From an arbitrary power-up state the divider may already run before the reset and then keeps its own phase. Which ``clk`` edges are ``axi_clk`` edges is therefore seen only at ``axi_clk_out``, and the master takes the phase from that pin.
+``axi_clk_out`` is ``axi_clk`` driven out of the block. The AXI4-Lite master must run on ``axi_clk_out``, and the AXI4-Lite port timing counts from that pin. The divider's flop is loaded with 0 until the first core reset has been seen, and toggles for good from then on, through later resets of either domain included. When the divider and the reset synchronizer start clear (the synchronizer reading ``rst_n`` high), the first rising edge of ``axi_clk_out`` is the ``clk`` edge a+4, with a the first edge that samples the first ``rst_n`` low (see Resets). In every case it rises by a+5 and at every second edge after that. From an arbitrary power-up state the divider may already run before the reset and then keeps its own phase. Which ``clk`` edges are ``axi_clk`` edges is therefore seen only at ``axi_clk_out``, and the master takes the phase from that pin.
 
 Transfers between ``axi_clk`` and ``clk`` registers are synchronous. There is no other clock.
 
