@@ -308,7 +308,7 @@ The ring buffer holds the upstream partial beams until the sample channel with t
 The upstream stream must come in pairs, an even channel followed by its odd partner, as in the sample stream. A ring channel captured at edge u (with ``ring_in_valid`` = 1) is handled as follows:
 
 * Even m is held in the even register. An even channel already held there is dropped and the sticky status bit unpaired is set.
-* Odd m whose even partner (same m[9:1]) is held forms a pair with it. The pair is written at edge u+2, or later if a read has the port at that edge (see One port, one address). The write sets the written bit of address m[8:1] and stores the tag m[9]. The even register is then empty.
+* Odd m whose even partner (same m[9:1]) is held forms a pair with it. The pair is written at edge u+2, or at u+3 if a read has the port at u+2 (see One port, one address). The write sets the written bit of address m[8:1] and stores the tag m[9]. The even register is then empty.
 * Odd m without its partner in the even register is dropped and unpaired is set. A different even channel held at that time stays held.
 
 The unpaired event is registered at edge u+1 and sets the status bit at edge u+6. A stream that is not in pairs loses channels this way. For example, an odd channel before its even partner is dropped and the even channel then waits for an odd partner that does not come.
@@ -347,7 +347,9 @@ The SRAM port does one access per cycle.
 
 * A read and a pair write at the same edge: the read takes the port and the write waits one cycle. This holds whatever the addresses. On one address, the read sees the address as it was before the write, and the write then sets the written bit again.
 * A write that lands before the read edge of its address is seen by that read.
-* With sample streams in pairs, reads come at most every second cycle, so a write waits at most one cycle. If even sample channels come in consecutive cycles, a new pair can be ready while a write still waits. The waiting write then takes the port, and the read of that cycle is dropped. It does not clear the written bit, and it counts as a read that missed, for the even channel and for an odd channel after it (upstream term 0, underrun set).
+* A write waits at most one cycle. A write that has already waited one cycle takes the port at the next edge even if a read comes then, and that read is dropped. It does not clear the written bit, and it counts as a read that missed, for the even channel and for an odd channel after it (upstream term 0, underrun set).
+* With sample streams in pairs, reads come at most every second cycle, so a waiting write never meets a second read and no read is dropped. Only even sample channels in consecutive cycles drop reads.
+* Pairs complete at most every second cycle, so a pair is always written by the edge at which the next pair is ready, and no pair is lost in the wait.
 
 Registers
 ---------

@@ -125,6 +125,8 @@ Edges are counted from the edge t at which R1 captures channel n.
 
 The ring buffer read runs beside the column adders. The control pipeline presents the address of every valid even channel so that the SRAM reads it at edge t+7 (an R8 edge), and the pair register captures the SRAM output at t+8 (R9). R10 adds the term at t+9.
 
+The SRAMs' address, enable and write-enable pins are driven straight from the port registers, loaded at R7 with no logic after them, because the pins sit about 80 um from the band. The port decision is therefore taken a cycle ahead, from control-pipeline rank 6 and from the next state of the ring input's write register. A pair arriving for the edge after is not known that early, so the rule looks only at the past. A read takes the port, and a write that has already waited one cycle takes it from the next read (see *Essence-BF interface*, One port, one address).
+
 The phase accumulate is a single-cycle 32-bit add in a loop on R2. Each beam's accumulator is kept compact and uses a parallel-prefix adder. Each R3 sample register drives the partial products of every beam. It is cloned from placed timing by a scripted stage, and the result is proved equivalent to the RTL.
 
 Latency

@@ -175,6 +175,7 @@ class PairWrite:
     tag: int
     even: RingWord
     odd: RingWord
+    waited: bool = False
 
 
 @dataclass
@@ -257,7 +258,7 @@ class EssenceBF:
         status = self.status
         drops = self.events["unpaired"]
         missed = self._output_edge()
-        self._pair_edge(self._pair_arriving())
+        self._pair_edge()
         self._ring_input_edge(pins, feeder_reset)
         self._lane_edge(pins, executed, status, feeder_reset)
 
@@ -309,7 +310,7 @@ class EssenceBF:
         return saturate(value)
 
     # pair register, SRAM port, pair assembly
-    def _pair_edge(self, pair_arriving):
+    def _pair_edge(self):
         if self.read_stage is not None:
             self.pair_register = self.read_stage
 
@@ -318,8 +319,8 @@ class EssenceBF:
         write = self.write_register
         self.read_stage = None
 
-        # A new pair needs the write register, so a waiting write takes the port and the read is lost.
-        if write is not None and pair_arriving:
+        # A write that has waited one cycle takes the port, and that cycle's read is lost.
+        if write is not None and write.waited:
             self._store(write)
             if read_request:
                 self.read_stage = PairRead(label=entry.channel >> 1, hit=False)
@@ -332,6 +333,7 @@ class EssenceBF:
             self.read_stage = PairRead(label=entry.channel >> 1, hit=hit, even=even, odd=odd)
             self.written[address] = False
             if write is not None:
+                write.waited = True
                 self.events["deferred_write"] += 1
         elif write is not None:
             self._store(write)

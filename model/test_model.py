@@ -275,19 +275,31 @@ def consecutive_reads(late_pair):
 
 
 @test
-def reads_keep_the_port_without_a_new_pair():
+def waiting_write_takes_the_port_after_one_cycle():
     model, terms = consecutive_reads(late_pair=False)
-    expect(terms == [ring_word(0)[0], ring_word(2)[0], [0] * 8], f"terms {terms}")
-    expect(model.events["deferred_write"] == 3 and model.events["lost_read"] == 0, f"events {model.events}")
-    expect(model.status == bf.STATUS_UNDERRUN, "late write sets underrun")
+    expect(terms == [ring_word(0)[0], [0] * 8, ring_word(4)[0]], f"terms {terms}")
+    expect(model.events["deferred_write"] == 1 and model.events["lost_read"] == 1, f"events {model.events}")
+    expect(model.status == bf.STATUS_UNDERRUN, "lost read sets underrun")
 
 
 @test
-def waiting_write_takes_the_port_for_a_new_pair():
+def new_pair_behind_a_taken_port_waits_for_the_read():
     model, terms = consecutive_reads(late_pair=True)
     expect(terms == [ring_word(0)[0], [0] * 8, ring_word(4)[0]], f"terms {terms}")
     expect(model.events["deferred_write"] == 2 and model.events["lost_read"] == 1, f"events {model.events}")
     expect(model.status == bf.STATUS_UNDERRUN, "lost read sets underrun")
+
+
+@test
+def write_register_keeps_up_with_reads_every_cycle():
+    model = EssenceBF()
+    schedule = {}
+    for index in range(64):
+        merge(schedule, 10 + index, sample_pins(2 * index, index == 0))
+        merge(schedule, index, ring_pins(index, *ring_word(index)))
+    run(model, schedule, 100)
+    expect(model.events["pair_write"] == 32, f"events {model.events}")
+    expect(model.events["lost_read"] > 0, f"events {model.events}")
 
 
 @test

@@ -9,7 +9,9 @@ module bf_control_pipe #(
   input  logic       channel_valid,
   input  logic [9:0] channel_index,
 
-  // Rank 7 drives the ring buffer read, rank 9 the output stage
+  // Rank 6 decides the ring buffer port, rank 7 reads, rank 9 the output stage
+  output logic       next_read_valid,
+  output logic [8:0] next_read_channel,
   output logic       read_valid,
   output logic [9:0] read_channel,
   output logic       output_valid,
@@ -53,6 +55,8 @@ module bf_control_pipe #(
     end
   end
 
+  assign next_read_valid = valid_rank[6];
+  assign next_read_channel = channel_rank[6][8:0];
   assign read_valid = valid_rank[7];
   assign read_channel = channel_rank[7];
   assign output_valid = valid_rank[9];

@@ -3,16 +3,19 @@ module bf_ring_buffer (
   input  logic         clock,
   input  logic         reset,
 
-  // Read request from control pipeline rank 7
+  // Read request from control pipeline ranks 6 and 7
+  input  logic         next_read_valid,
+  input  logic [8:0]   next_read_channel,
   input  logic         read_valid,
   input  logic [9:0]   read_channel,
 
-  // Pair write from the ring input
+  // Pair write from the ring input, with the write register's next state
   input  logic         write_valid,
   input  logic [7:0]   write_address,
   input  logic         write_tag,
   input  logic [767:0] write_data,
-  input  logic         pair_arriving,
+  input  logic         next_write_valid,
+  input  logic [7:0]   next_write_address,
   output logic         write_done,
 
   // Pair register and upstream hit for the channel in the output stage
@@ -21,7 +24,10 @@ module bf_ring_buffer (
 );
 
   logic         read_request;
-  logic         write_force;
+  logic         next_read_request;
+  logic         write_waiting;
+  logic         next_read_grant;
+  logic         next_write_grant;
   logic         read_grant;
   logic         write_grant;
   logic         bank_enable;
@@ -39,16 +45,32 @@ module bf_ring_buffer (
   logic [9:1]   next_pair_channel;
 
   // PORT ARBITRATION
-  // A read wins the port. A write that has already waited and would be
-  // replaced by the next pair takes the port instead, and that read misses.
+  // Decided a cycle ahead, so the bank pins come straight from registers.
+  // A read wins the port. A write that has already waited one cycle takes
+  // the port instead, and that read misses.
   assign read_request = read_valid && !read_channel[0];
-  assign write_force = write_valid && pair_arriving;
-  assign read_grant = read_request && !write_force;
-  assign write_grant = write_valid && (!read_request || write_force);
-  assign write_done = write_grant;
+  assign next_read_request = next_read_valid && !next_read_channel[0];
+  assign write_waiting = write_valid && !write_grant;
+  assign next_read_grant = next_read_request && !write_waiting;
+  assign next_write_grant = next_write_valid && (!next_read_request || write_waiting);
 
-  assign bank_enable = read_grant || write_grant;
-  assign bank_address = write_grant ? write_address : read_channel[8:1];
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      read_grant <= 1'b0;
+      write_grant <= 1'b0;
+      bank_enable <= 1'b0;
+    end else begin
+      read_grant <= next_read_grant;
+      write_grant <= next_write_grant;
+      bank_enable <= next_read_grant || next_write_grant;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    bank_address <= next_write_grant ? next_write_address : next_read_channel[8:1];
+  end
+
+  assign write_done = write_grant;
 
   // BANKS
   for (genvar bank = 0; bank < 6; bank++) begin : g_bank

@@ -15,7 +15,8 @@ module bf_ring_input (
   output logic [7:0]   write_address,
   output logic         write_tag,
   output logic [767:0] write_data,
-  output logic         pair_arriving,
+  output logic         next_write_valid,
+  output logic [7:0]   next_write_address,
 
   output logic         unpaired_event
 );
@@ -29,6 +30,7 @@ module bf_ring_input (
   logic         input_even;
   logic         input_odd;
   logic         partner_held;
+  logic         pair_arriving;
 
   // INPUT REGISTER
   always_ff @(posedge clock) begin
@@ -72,6 +74,11 @@ module bf_ring_input (
   end
 
   // WRITE REGISTER
+  // A pair never meets an unwritten one here. Pairs complete at most every
+  // second cycle, and a write waits at most one cycle for the port.
+  assign next_write_valid = pair_arriving || (write_valid && !write_done);
+  assign next_write_address = pair_arriving ? input_channel[8:1] : write_address;
+
   always_ff @(posedge clock) begin
     if (pair_arriving) begin
       write_address <= input_channel[8:1];
@@ -83,10 +90,8 @@ module bf_ring_input (
   always_ff @(posedge clock) begin
     if (reset) begin
       write_valid <= 1'b0;
-    end else if (pair_arriving) begin
-      write_valid <= 1'b1;
-    end else if (write_done) begin
-      write_valid <= 1'b0;
+    end else begin
+      write_valid <= next_write_valid;
     end
   end
 

@@ -146,6 +146,8 @@ module essence_bf (
   logic [8*21-1:0] column_3_q;
 
   // East band
+  logic         next_read_valid;
+  logic [8:0]   next_read_channel;
   logic         read_valid;
   logic [9:0]   read_channel;
   logic         output_valid;
@@ -157,7 +159,8 @@ module essence_bf (
   logic [7:0]   write_address;
   logic         write_tag;
   logic [767:0] write_data;
-  logic         pair_arriving;
+  logic         next_write_valid;
+  logic [7:0]   next_write_address;
   logic         write_done;
   logic [767:0] pair_data;
   logic         term_hit;
@@ -694,6 +697,8 @@ module essence_bf (
     .reset                (core_reset),
     .channel_valid        (channel_valid),
     .channel_index        (channel_index),
+    .next_read_valid      (next_read_valid),
+    .next_read_channel    (next_read_channel),
     .read_valid           (read_valid),
     .read_channel         (read_channel),
     .output_valid         (output_valid),
@@ -708,34 +713,38 @@ module essence_bf (
 
   // RING BUFFER
   bf_ring_input u_ring_input (
-    .clock           (clk),
-    .reset           (band_reset),
-    .ring_in_valid   (ring_in_valid),
-    .ring_in_channel (ring_in_channel),
-    .ring_in_i       (ring_in_i),
-    .ring_in_q       (ring_in_q),
-    .write_done      (write_done),
-    .write_valid     (write_valid),
-    .write_address   (write_address),
-    .write_tag       (write_tag),
-    .write_data      (write_data),
-    .pair_arriving   (pair_arriving),
-    .unpaired_event  (unpaired_east)
+    .clock              (clk),
+    .reset              (band_reset),
+    .ring_in_valid      (ring_in_valid),
+    .ring_in_channel    (ring_in_channel),
+    .ring_in_i          (ring_in_i),
+    .ring_in_q          (ring_in_q),
+    .write_done         (write_done),
+    .write_valid        (write_valid),
+    .write_address      (write_address),
+    .write_tag          (write_tag),
+    .write_data         (write_data),
+    .next_write_valid   (next_write_valid),
+    .next_write_address (next_write_address),
+    .unpaired_event     (unpaired_east)
   );
 
   bf_ring_buffer u_ring_buffer (
-    .clock         (clk),
-    .reset         (band_reset),
-    .read_valid    (read_valid),
-    .read_channel  (read_channel),
-    .write_valid   (write_valid),
-    .write_address (write_address),
-    .write_tag     (write_tag),
-    .write_data    (write_data),
-    .pair_arriving (pair_arriving),
-    .write_done    (write_done),
-    .pair_data     (pair_data),
-    .term_hit      (term_hit)
+    .clock              (clk),
+    .reset              (band_reset),
+    .next_read_valid    (next_read_valid),
+    .next_read_channel  (next_read_channel),
+    .read_valid         (read_valid),
+    .read_channel       (read_channel),
+    .write_valid        (write_valid),
+    .write_address      (write_address),
+    .write_tag          (write_tag),
+    .write_data         (write_data),
+    .next_write_valid   (next_write_valid),
+    .next_write_address (next_write_address),
+    .write_done         (write_done),
+    .pair_data          (pair_data),
+    .term_hit           (term_hit)
   );
 
   bf_ring_output u_ring_output (
