@@ -41,6 +41,7 @@ RANKS = [
     ("top",  r"u_control_pipe\.(upstream_enable|underrun|unpaired)_stage", r".*", "control wires"),
     ("top",  r"u_ring_buffer\.g_bank\[\d\]\.u_ring_bank\.u_sram",  r"wd_in.*", "ring input"),
     ("top",  r"u_ring_buffer\.g_bank\[\d\]\.u_ring_bank\.u_sram",  r".*",      "R7->R8"),  # SRAM inputs are R8
+    ("top",  r"u_ring_buffer\.(read_grant|write_grant|bank_enable|bank_address)\b", r".*", "R6->R7"),  # SRAM port registers
     ("top",  r"u_ring_buffer\.(read_hit|read_pair_channel|read_attempted|read_granted)\b", r".*", "R7->R8"),
     ("top",  r"u_ring_buffer\.(pair_data|pair_channel|pair_hit|term_hit)\b", r".*", "R8->R9"),
     ("top",  r"u_ring_buffer\.(written|tag)\b",                    r".*",      "ring input"),
