@@ -4,3 +4,7 @@ THREADS ?= 8
 SYNTH = gatesyn tools/synth.tcl
 SYNTH_EFFORT ?= medium
 PNR = laypnr -exit -no_splash -threads $(THREADS)
+
+# EQUIVALENCE
+EQUIV_TILE = tools/eqcheck_tile.sh
+EQUIV_TILE_FILES = tools/eqcheck_tile.sh tools/eqcheck_tile.yaml
