@@ -1,5 +1,6 @@
 # TILE FLOW
-# Synthesis of both levels, and the tile's layout from floorplan to placement and views.
+# Synthesis of both levels, and the tile's layout from floorplan to GDS, with its views, its
+# equivalence proof and its sign-off.
 # Tool commands come from tools/tools.mk.
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -13,7 +14,7 @@ TILE_CORNERS := ss ff tt
 
 export PLATFORM_DIR LIB_DIR THREADS
 
-.PHONY: libs synth-tile synth-top floorplan-tile place-tile views-tile
+.PHONY: libs synth-tile synth-top floorplan-tile place-tile cts-tile route-tile eco-tile final-tile views-tile eqcheck-tile eqcheck-tile-fault signoff-tile
 
 # LIBRARIES
 # The kit's Liberty files are unpacked into the build folder at run time.
@@ -61,21 +62,93 @@ $(TILE_DIR)/floorplan/bf_tile.odb: $(TILE_DIR)/synth/bf_tile.v flow/tile/floorpl
 # PLACEMENT
 place-tile: $(TILE_DIR)/place/bf_tile.def
 
-$(TILE_DIR)/place/bf_tile.def: $(TILE_DIR)/floorplan/bf_tile.odb flow/tile/place.tcl flow/tile/layers.tcl flow/common/setup.tcl flow/common/design.tcl flow/common/reports.tcl constraints/bf_tile.flow.sdc constraints/bf_tile.common.sdc
+$(TILE_DIR)/place/bf_tile.def: $(TILE_DIR)/floorplan/bf_tile.odb flow/tile/place.tcl flow/tile/layers.tcl flow/common/setup.tcl flow/common/design.tcl flow/common/reports.tcl constraints/bf_tile.flow.sdc constraints/bf_tile.common.sdc flow/common/scan_stitch.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	IN=$< OUT=$(@D) $(PNR) -log $(@D)/place.log flow/tile/place.tcl > /dev/null
 	cat $(@D)/summary.rpt
 
+# CLOCK TREE
+cts-tile: $(TILE_DIR)/cts/bf_tile.def
+
+$(TILE_DIR)/cts/bf_tile.def: $(TILE_DIR)/place/bf_tile.def flow/tile/cts.tcl flow/tile/layers.tcl flow/tile/report.tcl flow/common/corners.tcl flow/common/design.tcl constraints/bf_tile.flow.sdc constraints/bf_tile.common.sdc
+	rm -rf $(@D) && mkdir -p $(@D)
+	IN=$(TILE_DIR)/place/bf_tile.odb OUT=$(@D) $(PNR) -log $(@D)/cts.log flow/tile/cts.tcl > /dev/null
+	cat $(@D)/summary.rpt
+
+# ROUTING
+route-tile: $(TILE_DIR)/route/bf_tile.def
+
+$(TILE_DIR)/route/bf_tile.def: $(TILE_DIR)/cts/bf_tile.def flow/tile/route.tcl flow/tile/layers.tcl flow/tile/report.tcl flow/common/corners.tcl flow/common/design.tcl constraints/bf_tile.flow.sdc constraints/bf_tile.common.sdc
+	rm -rf $(@D) && mkdir -p $(@D)
+	IN=$(TILE_DIR)/cts/bf_tile.odb OUT=$(@D) $(PNR) -log $(@D)/route.log flow/tile/route.tcl > /dev/null
+	grep -A12 'Final congestion report' $(@D)/route.log | tail -n +2
+	cat $(@D)/global/summary.rpt $(@D)/summary.rpt
+
+# ECO
+# Repairs what the routed tile still misses on extracted wires, and routes the change.
+eco-tile: $(TILE_DIR)/eco/bf_tile.def
+
+$(TILE_DIR)/eco/bf_tile.def: $(TILE_DIR)/route/bf_tile.def flow/tile/eco.tcl flow/tile/layers.tcl flow/tile/report.tcl flow/common/corners.tcl flow/common/design.tcl constraints/bf_tile.flow.sdc constraints/bf_tile.common.sdc
+	rm -rf $(@D) && mkdir -p $(@D)
+	IN=$(TILE_DIR)/route/bf_tile.odb SPEF=$(TILE_DIR)/route/bf_tile.spef OUT=$(@D) \
+	  $(PNR) -log $(@D)/eco.log flow/tile/eco.tcl > /dev/null
+	cat $(@D)/before/summary.rpt $(@D)/summary.rpt
+
+# FINAL
+# Fill, the final database, netlist and parasitics, and the GDS with the kit's cell layouts.
+TILE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+final-tile: $(TILE_DIR)/final/bf_tile.gds $(TILE_DIR)/final/bf_tile.v
+
+$(TILE_DIR)/final/bf_tile.def: $(TILE_DIR)/eco/bf_tile.def flow/tile/final.tcl flow/tile/layers.tcl flow/tile/report.tcl flow/common/corners.tcl flow/common/design.tcl constraints/bf_tile.flow.sdc constraints/bf_tile.common.sdc
+	rm -rf $(@D) && mkdir -p $(@D)
+	IN=$(TILE_DIR)/eco/bf_tile.odb OUT=$(@D) $(PNR) -log $(@D)/final.log flow/tile/final.tcl > /dev/null
+	cat $(@D)/summary.rpt
+
+$(TILE_DIR)/final/bf_tile.v: $(TILE_DIR)/final/bf_tile.def
+
+$(TILE_DIR)/final/bf_tile.gds: $(TILE_DIR)/final/bf_tile.def flow/common/stream_gds.py
+	$(GDS_PYTHON) flow/common/stream_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TILE_LEFS)) $(addprefix --gds ,$(TILE_CELL_GDS)) --out $@ > $(@D)/gds.log 2>&1 \
+	  || (cat $(@D)/gds.log; rm -f $@; exit 1)
+	tail -1 $(@D)/gds.log
+
+# EQUIVALENCE
+# The final netlist against the RTL, in functional mode: scan_en is held low and the scan
+# outputs, which the RTL ties low, are left out.
+TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bf_tile.json"))["files"]))')
+
+eqcheck-tile: $(TILE_DIR)/eqcheck/passed
+
+$(TILE_DIR)/eqcheck/passed: $(TILE_DIR)/final/bf_tile.v $(TILE_RTL) $(EQUIV_TILE_FILES) $(LIB_STAMP)
+	$(EQUIV_TILE) $(@D) $< $(TILE_DIR)/synth/stages $(TILE_RTL)
+	touch $@
+
+# The proof must fail on a netlist with one AND gate turned into an OR.
+eqcheck-tile-fault: $(TILE_DIR)/final/bf_tile.v $(TILE_RTL) $(EQUIV_TILE_FILES) $(LIB_STAMP)
+	mkdir -p $(TILE_DIR)/eqcheck_fault
+	sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $< > $(TILE_DIR)/eqcheck_fault/bf_tile.v
+	status=0; $(EQUIV_TILE) $(TILE_DIR)/eqcheck_fault/run $(TILE_DIR)/eqcheck_fault/bf_tile.v $(TILE_DIR)/synth/stages $(TILE_RTL) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "eqcheck-tile-fault: exit $$status, not a proven difference"; exit 1; fi
+
 # VIEWS
-# The view constraints are the functional ones without port drivers.
+# Abstract and timing views of the routed tile, one corner a session. The view constraints are
+# the functional ones without port drivers.
 views-tile: $(TILE_DIR)/views/bf_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_DIR)/views/bf_tile.$(corner).lib)
 
 $(TILE_DIR)/views/bf_tile.sdc: constraints/bf_tile.func.sdc constraints/bf_tile.common.sdc
 	mkdir -p $(@D)
 	sed -e '/^source constraints\/bf_tile.common.sdc/{r constraints/bf_tile.common.sdc' -e 'd}' $< | grep -v '^set_driving_cell' > $@
 
-$(TILE_DIR)/views/bf_tile.%.lib: $(TILE_DIR)/place/bf_tile.def $(TILE_DIR)/views/bf_tile.sdc flow/tile/views.tcl flow/common/setup.tcl
-	CORNER=$* IN=$(TILE_DIR)/place/bf_tile.odb VIEW_SDC=$(TILE_DIR)/views/bf_tile.sdc OUT=$(@D) \
+$(TILE_DIR)/views/bf_tile.%.lib: $(TILE_DIR)/final/bf_tile.def $(TILE_DIR)/views/bf_tile.sdc flow/tile/views.tcl flow/common/setup.tcl
+	CORNER=$* IN=$(TILE_DIR)/final/bf_tile.odb SPEF=$(TILE_DIR)/final/bf_tile.spef VIEW_SDC=$(TILE_DIR)/views/bf_tile.sdc OUT=$(@D) \
 	  $(PNR) -log $(@D)/views.$*.log flow/tile/views.tcl > /dev/null
 
 $(TILE_DIR)/views/bf_tile.lef: $(TILE_DIR)/views/bf_tile.ss.lib
+
+# SIGN-OFF
+# A whole run on the final layout takes about ten minutes.
+signoff-tile: $(TILE_DIR)/final/bf_tile.gds $(TILE_DIR)/final/bf_tile.v
+	signoff run signoff/bf_tile.toml --out $(BUILD)/signoff/bf_tile -j $(THREADS)

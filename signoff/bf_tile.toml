@@ -3,7 +3,8 @@ design = "designs/bf_tile.json"
 
 [files]
 synth = "build/bf_tile/synth/bf_tile.v"
-def = "build/bf_tile/place/bf_tile.def"
+def = "build/bf_tile/final/bf_tile.def"
+gds = "build/bf_tile/final/bf_tile.gds"
 
 [[mode]]
 name = "func"
@@ -12,6 +13,50 @@ sdc = ["constraints/bf_tile.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/bf_tile.shift.sdc"]
+
+# Port budgets of the tile, from its constraints: a lane, read reply or scan input arrives
+# 155 ps after the mean clock arrival, the row reset 400 ps, and every output leaves the
+# receiver 538 ps.
+[[timing.port]]
+name = "lane_in_*"
+input_ns = [0.0, 0.155]
+
+[[timing.port]]
+name = "read_in_*"
+input_ns = [0.0, 0.155]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.155]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "lane_out_*"
+output_ns = [0.0, 0.538]
+
+[[timing.port]]
+name = "read_out_*"
+output_ns = [0.0, 0.538]
+
+[[timing.port]]
+name = "prod_*"
+output_ns = [0.0, 0.538]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.538]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# The bench is the top's, which holds the ring buffer's memories.
+[[macro]]
+name = "fakeram_256x128"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

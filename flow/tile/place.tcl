@@ -19,6 +19,11 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.90, $cell_area / $core_area + 0.06)}]
 global_placement -timing_driven -density $density
 
+# SCAN CHAINS
+# Stitched by location once the flops have places; the port buffers and repairs that follow
+# treat the chains like any other net.
+source flow/common/scan_stitch.tcl
+
 # PORT BUFFERS AND REPAIR
 # Setup is repaired here already, so that the clock tree starts from a placement that meets
 # the clock on estimated wires.
