@@ -57,7 +57,8 @@ TOP_CHECK = $(PYTHON) scripts/check_floorplan.py --lef $(PLATFORM_DIR)/lef/asap7
 check-floorplan: $(TOP_DIR)/place/essence_bf.def
 	$(TOP_CHECK) --def $<
 
-# The check must fail on a placed top whose north tile of column 0 is turned to R0.
+# The check must fail on a placed top whose north tile of column 0 is turned to R0, and on one whose tile of
+# column 1 stands a site east of its place, off the M5 tracks.
 check-floorplan-fault: $(TOP_DIR)/place/essence_bf.def
 	mkdir -p $(TOP_DIR)/check
 	sed -E '/^ *- u_tile_4 /s/\) FS( |;)/) N\1/' $< > $(TOP_DIR)/check/tile_flipped.def
@@ -65,3 +66,8 @@ check-floorplan-fault: $(TOP_DIR)/place/essence_bf.def
 	if $(TOP_CHECK) --def $(TOP_DIR)/check/tile_flipped.def > $(TOP_DIR)/check/tile_flipped.log; then \
 	  cat $(TOP_DIR)/check/tile_flipped.log; echo "check-floorplan-fault: the check passed a flipped tile"; exit 1; fi
 	grep '^FAIL  orientation u_tile_4 ' $(TOP_DIR)/check/tile_flipped.log
+	awk '$$2 == "u_tile_1" && $$3 == "bf_tile" { $$7 += 54 } { print }' $< > $(TOP_DIR)/check/tile_shifted.def
+	! cmp -s $< $(TOP_DIR)/check/tile_shifted.def
+	if $(TOP_CHECK) --def $(TOP_DIR)/check/tile_shifted.def > $(TOP_DIR)/check/tile_shifted.log; then \
+	  cat $(TOP_DIR)/check/tile_shifted.log; echo "check-floorplan-fault: the check passed a tile off the tracks"; exit 1; fi
+	grep '^FAIL  tile pins on tracks ' $(TOP_DIR)/check/tile_shifted.log

@@ -43,6 +43,9 @@ def read_lef(path, library):
         kind = re.search(r"\bTYPE\s+(\w+)", match.group(2))
         if kind and match.group(1) not in library["layers"]:
             library["layers"][match.group(1)] = kind.group(1)
+            direction = re.search(r"\bDIRECTION\s+(\w+)", match.group(2))
+            if direction:
+                library["directions"][match.group(1)] = direction.group(1)
     for match in re.finditer(r"^MACRO\s+(\S+)\s*\n(.*?)^END\s+\1\b", text, re.M | re.S):
         name, body = match.groups()
         size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
@@ -84,7 +87,11 @@ def read_def(path):
         raise Unreadable(f"{path}: no UNITS or DIEAREA")
     scale = float(units.group(1))
     design = {"die": tuple(int(value) / scale for value in die.groups()), "rows": [], "components": {},
-              "pins": {}, "blockages": [], "wire_layers": set()}
+              "pins": {}, "blockages": [], "wire_layers": set(), "tracks": {}, "scale": scale}
+
+    for match in re.finditer(r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\S+)", text, re.M):
+        axis, start, count, step, layer = match.groups()
+        design["tracks"].setdefault((axis, layer), []).append((int(start), int(count), int(step)))
 
     for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
                              text, re.M):
@@ -193,6 +200,15 @@ def layer_index(library, name):
     if name not in routing:
         raise Unreadable(f"layer {name} is not a routing layer of the technology")
     return routing.index(name)
+
+
+def track_distance(value, patterns):
+    best = None
+    for start, count, step in patterns:
+        index = min(max(round((value - start) / step), 0), count - 1)
+        distance = abs(value - (start + index * step))
+        best = distance if best is None else min(best, distance)
+    return best
 
 
 def index_of(name):
@@ -360,6 +376,40 @@ def check_top(report, design, library, settings):
         return not inside, f"{len(inside)} standard cells in keep-outs" + (f", such as {inside[:3]}" if inside else "")
     report.item("keep-outs free of cells", cells_clear_of_keepouts)
 
+    # Pins on vertical layers must stand on their tracks, and so must those on horizontal layers of the south row.
+    # The mirrored north row's horizontal pins can only do so with a mid channel of whole multiples of their
+    # pitch in rows; they are reported, and reached from the layer above.
+    def tile_pin_tracks():
+        scale = design["scale"]
+        macro = library["macros"][TILE_MASTER]
+        count, off, north, beside = 0, [], set(), 0
+        for index, tile in sorted(tiles.items()):
+            for pin, data in macro["pins"].items():
+                if data["use"] in ("POWER", "GROUND"):
+                    continue
+                for layer, shape in data["shapes"]:
+                    direction = library["directions"].get(layer)
+                    if library["layers"].get(layer) != "ROUTING" or direction not in ("VERTICAL", "HORIZONTAL"):
+                        continue
+                    box = pin_box(tile, library, shape)
+                    axis = "X" if direction == "VERTICAL" else "Y"
+                    center = round((box[0] + box[2] if axis == "X" else box[1] + box[3]) * scale / 2)
+                    patterns = design["tracks"].get((axis, layer))
+                    if not patterns:
+                        raise Unreadable(f"the DEF has no {axis} tracks on {layer}")
+                    distance = track_distance(center, patterns)
+                    count += 1
+                    if distance and axis == "Y" and tile["orient"] == "MX":
+                        north.add(f"{distance / scale * 1000:.0f} nm")
+                        beside += 1
+                    elif distance:
+                        off.append(f"u_tile_{index}/{pin}")
+        figure = f"{count - len(off) - beside} of {count} pin shapes on tracks"
+        if north:
+            figure += f"; {beside} of the north row's horizontal ones off by {', '.join(sorted(north))}"
+        return not off, figure + (f"; off: {off[:3]}" if off else "")
+    report.item("tile pins on tracks", tile_pin_tracks)
+
     def channels():
         gaps = []
         for first in (0, 1, 2, 4, 5, 6):
@@ -482,7 +532,7 @@ def main():
     args = parser.parse_args()
 
     report = Report()
-    library = {"layers": {}, "macros": {}}
+    library = {"layers": {}, "directions": {}, "macros": {}}
     try:
         for path in args.lef + [args.tile_lef]:
             read_lef(path, library)

@@ -19,7 +19,8 @@ name = "fakeram_256x128"
 [[macro]]
 name = "bf_tile"
 lef = "build/bf_tile/views/bf_tile.lef"
-lib = { slow = "build/bf_tile/views/bf_tile_SS.lib", typical = "build/bf_tile/views/bf_tile_TT.lib", fast = "build/bf_tile/views/bf_tile_FF.lib" }
+lib = { slow = "build/bf_tile/views/bf_tile.ss.lib", typical = "build/bf_tile/views/bf_tile.tt.lib", fast = "build/bf_tile/views/bf_tile.ff.lib" }
+gds = "build/bf_tile/final/bf_tile.gds"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -32,3 +33,27 @@ scheme = "synchroniser"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
 reason = "both resets are asynchronous at the pins and enter through two-flop synchronizers"
+
+# In scan shift the functional ports keep their functional budgets, as the shift constraints
+# write them.
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.285]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.320]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.710]
+output_ns = [0.0, 0.710]
+against = "pin"

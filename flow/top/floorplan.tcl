@@ -62,30 +62,49 @@ dict for {column cells} $adders {
 }
 
 # OUTLINE
-# Height: two strips, two tile rows and the mid channel. Width: the west column, four tile columns with three gaps,
-# and three SRAMs each behind its pin gap. The core margin is whole rows and sites, so rows stay on the M2 tracks.
+# Height: two strips, two tile rows and the mid channel. Width: the west column, four tile columns with gaps, and
+# three SRAMs each behind its pin gap. The core margin is whole rows and sites, so rows stay on the M2 tracks.
+# Every tile stands on whole rows and sites with its M5 pins on the top's tracks, so the tile pitch is a multiple of
+# 0.432 um. The south row's M4 pins are on tracks too. The mirrored north row's M4 pins would need a mid channel of
+# a multiple of eight rows (8.64 um left too few tracks for the partial sums, 10.8 um is over the limit); they stand
+# a few nanometres off the tracks and are reached from M5.
 set margin_x [expr {[ceil_div [um $core_margin_um] $site_width] * $site_width}]
 set margin_y [expr {[ceil_div [um $core_margin_um] $row_height] * $row_height}]
-set core_height [expr {(2 * $strip_rows + 2 * $tile_rows + $mid_channel_rows) * $row_height}]
-set south_y [expr {$margin_y + $strip_rows * $row_height}]
-set north_y [expr {$margin_y + ($strip_rows + $tile_rows + $mid_channel_rows) * $row_height}]
+set tracks [platform_tracks $platform/openRoad/make_tracks.tcl]
+set column_rules [pin_track_rules $tile_master_object R0 x $tracks]
+set south_rules [pin_track_rules $tile_master_object R0 y $tracks]
+set south_y [align_up [expr {$margin_y + $strip_rows * $row_height}] $margin_y $row_height $south_rules]
+set north_y [expr {$south_y + ($tile_rows + $mid_channel_rows) * $row_height}]
+set north_offset [lmap rule [pin_track_rules $tile_master_object MX y $tracks] {
+  lassign $rule pitch residue
+  expr {min(($north_y - $residue) % $pitch, $pitch - ($north_y - $residue) % $pitch)}
+}]
+set core_height [expr {$north_y + ($tile_rows + $strip_rows) * $row_height - $margin_y}]
 set channel_bottom [expr {$south_y + $tile_height}]
 set channel_top $north_y
 set channel_height [expr {$channel_top - $channel_bottom}]
+if {$channel_height > [um $max_channel_um]} {
+  error "the mid channel is [micron $channel_height] um, over $max_channel_um um"
+}
 
 # The rows along the tiles' north and south edges are kept out. Row cutting drops them anyway, and in the mid channel
 # their rails lie on the tile edge, where no via can reach them.
 set usable_bottom [expr {$channel_bottom + $row_height}]
 set usable_top [expr {$channel_top - $row_height}]
 
-# The west column is at least west_column_um wide, and wider if its logic needs more at the fence density.
-set west_width [expr {[ceil_div [expr {max([um $west_column_um], round([cell_area_of $west_cells] * $cell_growth / $fence_density / $core_height))}] $site_width] * $site_width}]
-set gap_width [expr {[ceil_div [um $tile_gap_um] $site_width] * $site_width}]
+# The west column is at least west_column_um wide, for its wires, and wider if its logic needs more at the fence
+# density. Each of its rows also holds an endcap at both ends.
+set endcap_width [[[ord::get_db] findMaster $tap_master] getWidth]
+set west_need [expr {round([cell_area_of $west_cells] * $cell_growth / $fence_density / $core_height) + 2 * $endcap_width}]
+set first_column [align_up [expr {$margin_x + max([um $west_column_um], $west_need)}] $margin_x $site_width $column_rules]
+set west_width [expr {$first_column - $margin_x}]
+set column_pitch [align_up [expr {$tile_sites * $site_width + [um $tile_gap_um]}] 0 $site_width \
+  [lmap rule $column_rules {list [lindex $rule 0] 0}]]
+set gap_width [expr {$column_pitch - $tile_sites * $site_width}]
 set sram_gap [expr {[ceil_div [um $sram_pin_gap_um] $site_width] * $site_width}]
 set sram_pitch [expr {$sram_gap + [ceil_div $sram_width $site_width] * $site_width}]
-set column_pitch [expr {$tile_sites * $site_width + $gap_width}]
-set tiles_end [expr {$margin_x + $west_width + 4 * $column_pitch - $gap_width}]
-set column_x [lmap column {0 1 2 3} {expr {$margin_x + $west_width + $column * $column_pitch}}]
+set tiles_end [expr {$first_column + 4 * $column_pitch - $gap_width}]
+set column_x [lmap column {0 1 2 3} {expr {$first_column + $column * $column_pitch}}]
 
 # The control pipeline runs west to east in a lane of free rows along the bottom of the mid channel, under the
 # adder fences. It takes the rows its logic needs at the fence density, and never fewer than lane_min_rows.
@@ -95,13 +114,15 @@ set fence_bottom [expr {$usable_bottom + $lane_rows * $row_height}]
 set usable_height [expr {$usable_top - $fence_bottom}]
 
 # Column adder fences are centred on the product pins of their column, whose span is taken from the tile's pins.
+# A fence may grow to the column pitch, where it meets its neighbours; the outer ones stop at the tile row's ends.
 lassign [master_pin_span $tile_master_object prod_*] product_left product_right
 set product_center [expr {($product_left + $product_right) / 2}]
 set fence_min [expr {[ceil_div [expr {round($adder_area * $cell_growth / $fence_density / $usable_height)}] $site_width] * $site_width}]
-set fence_max [expr {($product_right - $product_left) / $site_width * $site_width}]
+set fence_max $column_pitch
 if {$fence_min > $fence_max} {
-  puts "WARNING: a column adder needs [micron $fence_min] um of channel, more than its product pins span"
-  set fence_max $fence_min
+  puts [format "WARNING: a column adder needs %.3f um of channel at the fence density; at the column pitch it is %.0f%% full once grown" \
+    [micron $fence_min] [expr {100.0 * $adder_area * $cell_growth / $fence_max / $usable_height}]]
+  set fence_min $fence_max
 }
 
 # SIZING
@@ -140,7 +161,7 @@ for {set round 0} {$round < 6} {incr round} {
       lappend keepouts [list $x $y [expr {$x + 2 * $sram_gap + $sram_width}] [expr {$y + $sram_height}]]
     }
   }
-  set fences [adder_fences $column_x $product_center $fence_width $margin_x $site_width]
+  set fences [adder_fences $column_x $product_center $fence_width $margin_x $site_width [lindex $column_x 0] $tiles_end]
   set stretches [channel_stretches $fences $fence_bottom $usable_top]
   foreach box [concat $edge_rows $stretches] {
     lassign $box x1 y1 x2 y2
@@ -239,15 +260,16 @@ if {$extra_width > 0} {
 fence band $band_boxes $band_cells
 
 # PINS
-# Samples on the west edge, ring input on the north edge over the north SRAM row, ring output on the east edge
-# centred on the band (over the SRAMs on M6 where it runs past the band), and AXI4-Lite, clock, resets and test at the
-# west end of the south edge.
-place_edge_pins [get_ports smp_*] west $west_pin_layers [micron $south_y] [micron [expr {$north_y + $tile_height}]]
+# Samples on the west edge, each level with the tile lane pin that its register drives, ring input on the north edge
+# over the north SRAM row, ring output on the east edge within the band, so that its buffers stand at the pins, and
+# AXI4-Lite, clock, resets and test at the west end of the south edge.
+place_edge_pins_by_load [get_ports smp_*] west $west_pin_layers [micron $south_y] [micron [expr {$north_y + $tile_height}]]
 place_edge_pins [get_ports ring_in_*] north $north_pin_layers [expr {[micron [expr {$band_x + $sram_gap}]] + 0.5}] \
   [expr {[micron [expr {$band_x + 2 * $sram_pitch + $sram_gap + $sram_width}]] - 0.5}]
 set band_center [micron [expr {($sram_south_y + $sram_height + $sram_north_y) / 2}]]
 set east_ports [get_ports ring_out_*]
 set east_half [expr {[llength $east_ports] * $pin_spacing_tracks * [track_pitch [lindex $east_pin_layers 0]] / [llength $east_pin_layers] / 2}]
+set east_half [expr {min($east_half, [micron [expr {$sram_north_y - $sram_south_y - $sram_height}]] / 2 - 0.5)}]
 place_edge_pins $east_ports east $east_pin_layers [expr {$band_center - $east_half}] [expr {$band_center + $east_half}]
 set south_ports [get_ports {s_axi_* clk axi_clk_out rst_n s_axi_aresetn scan_en test_mode scan_in* scan_out*}]
 set south_length [expr {[llength $south_ports] * $pin_spacing_tracks * [track_pitch [lindex $south_pin_layers 0]] / [llength $south_pin_layers]}]
@@ -266,6 +288,8 @@ foreach {label value} [list \
   "tile outline (um)" [format "%.3f x %.3f" [micron $tile_width] [micron $tile_height]] \
   "west column (um)" [format %.3f [micron $west_width]] \
   "mid channel (um)" [format "%.3f, control lane %d rows" [micron $channel_height] $lane_rows] \
+  "tile pitch (um)" [format "%.3f, gap %.3f" [micron $column_pitch] [micron $gap_width]] \
+  "north tile M4 pins (nm)" [format "%s off the tracks" [join [lmap value $north_offset {format %.0f [expr {[micron $value] * 1000}]}] ", "]] \
   "band widening (um)" [format %.3f [micron $extra_width]] \
   "column adder fence (um)" [format "%.3f wide, %.3f needed" [micron $fence_width] [micron $fence_min]] \
   "west column logic (um2)" [format %.1f [expr {[cell_area_of $west_cells] / $dbu / $dbu}]] \

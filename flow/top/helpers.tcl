@@ -143,19 +143,99 @@ proc master_pin_span {master pattern} {
   return [list $left $right]
 }
 
+# TRACKS
+# The platform's track patterns by layer, {x_offset x_pitch y_offset y_pitch} in database units, read from its
+# track script before the floorplan exists. Where a layer has several patterns, the first is kept.
+proc platform_tracks {script} {
+  set reader [interp create]
+  $reader eval {
+    set patterns [dict create]
+    proc make_tracks {layer args} {
+      global patterns
+      if {![dict exists $patterns $layer]} {
+        dict set patterns $layer [lmap key {-x_offset -x_pitch -y_offset -y_pitch} {dict get $args $key}]
+      }
+    }
+  }
+  $reader eval [list source $script]
+  set patterns [$reader eval {set patterns}]
+  interp delete $reader
+  return [dict map {layer pattern} $patterns {lmap value $pattern {um $value}}]
+}
+
+# Where a macro placed at c along an axis has all its signal pins across that axis on tracks: a list of
+# {pitch residue}, one for each layer, meaning c = residue modulo pitch.
+proc pin_track_rules {master orientation axis tracks} {
+  set height [$master getHeight]
+  set rules [dict create]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || ![dict exists $tracks [$layer getName]]} continue
+        set across [expr {[$layer getDirection] eq "VERTICAL" ? "x" : "y"}]
+        if {$across ne $axis} continue
+        lassign [dict get $tracks [$layer getName]] x_offset x_pitch y_offset y_pitch
+        if {$axis eq "x"} {
+          set center [expr {([$box xMin] + [$box xMax]) / 2}]
+          lassign [list $x_offset $x_pitch] offset pitch
+        } else {
+          set center [expr {([$box yMin] + [$box yMax]) / 2}]
+          if {$orientation eq "MX"} {
+            set center [expr {$height - $center}]
+          }
+          lassign [list $y_offset $y_pitch] offset pitch
+        }
+        set residue [expr {($offset - $center) % $pitch}]
+        set name [$layer getName]
+        if {[dict exists $rules $name] && [lindex [dict get $rules $name] 1] != $residue} {
+          error "[$master getName] has $name pins on more than one track grid"
+        }
+        dict set rules $name [list $pitch $residue]
+      }
+    }
+  }
+  return [dict values $rules]
+}
+
+# Smallest value at or above a minimum on a grid (origin plus whole steps) that meets every {pitch residue} rule.
+proc align_up {minimum origin step rules} {
+  set value [expr {$origin + [ceil_div [expr {$minimum - $origin}] $step] * $step}]
+  for {set tries 0} {$tries < 100000} {incr tries} {
+    set met 1
+    foreach rule $rules {
+      lassign $rule pitch residue
+      if {($value - $residue) % $pitch != 0} {
+        set met 0
+        break
+      }
+    }
+    if {$met} {
+      return $value
+    }
+    incr value $step
+  }
+  error "no place on the grid of $step from $minimum meets the track rules {$rules}"
+}
+
 # MID CHANNEL
-# Fences of one width, centred on each column's product pins and snapped to the sites.
-proc adder_fences {column_x center width origin site_width} {
+# Fences of one width, centred on each column's product pins, snapped to the sites and kept between two bounds.
+proc adder_fences {column_x center width origin site_width low high} {
   return [lmap x $column_x {
     set left [expr {$origin + round(double($x + $center - $width / 2 - $origin) / $site_width) * $site_width}]
-    list $left [expr {$left + $width}]
+    list [expr {max($left, $low)}] [expr {min($left + $width, $high)}]
   }]
 }
 
 proc channel_stretches {fences bottom top} {
   set boxes {}
   for {set column 0} {$column < [llength $fences] - 1} {incr column} {
-    lappend boxes [list [lindex $fences $column 1] $bottom [lindex $fences [expr {$column + 1}] 0] $top]
+    set left [lindex $fences $column 1]
+    set right [lindex $fences [expr {$column + 1}] 0]
+    if {$right > $left} {
+      lappend boxes [list $left $bottom $right $top]
+    }
   }
   return $boxes
 }
@@ -408,6 +488,61 @@ proc place_edge_pins {ports edge layers from to} {
   }
 }
 
+# Ports spread along an edge in the order of the macro pins that their registers drive, each as near to those as
+# the spacing allows, so that the wires between pin, register and macro run straight across. A port whose registers
+# reach no macro keeps the middle of the span.
+proc place_edge_pins_by_load {ports edge layers from to} {
+  set block [ord::get_db_block]
+  set vertical [expr {$edge in {west east}}]
+  set targets {}
+  foreach port $ports {
+    set along {}
+    foreach register_pin [get_fanout -from $port -flat -endpoints_only] {
+      set register [get_cells -of_objects $register_pin]
+      set outputs [get_pins -of_objects $register -filter "direction == output"]
+      foreach end [get_fanout -from $outputs -flat -endpoints_only] {
+        set iterm [sta::sta_to_db_pin $end]
+        if {$iterm eq "NULL" || $iterm eq "" || ![[$iterm getInst] isBlock]} continue
+        set box [$iterm getBBox]
+        lappend along [expr {$vertical ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+    set target [expr {[llength $along] ? [tcl::mathop::+ {*}$along] / double([llength $along]) : ([um $from] + [um $to]) / 2.0}]
+    lappend targets [list [get_full_name $port] $target]
+  }
+  set targets [lsort -real -index 1 [lsort -dictionary -index 0 $targets]]
+
+  # Pushed apart from the low end, then back from the high end where the span runs out.
+  set step [um [expr {($to - $from) / double([llength $targets])}]]
+  set step [expr {min($step, [um [expr {$::pin_spacing_tracks * [track_pitch [lindex $layers 0]] / [llength $layers]}]])}]
+  set positions {}
+  set last [expr {[um $from] - $step}]
+  foreach entry $targets {
+    set last [expr {max([lindex $entry 1], $last + $step)}]
+    lappend positions $last
+  }
+  set next [expr {[um $to] + $step}]
+  for {set index [expr {[llength $positions] - 1}]} {$index >= 0} {incr index -1} {
+    set next [expr {min([lindex $positions $index], $next - $step)}]
+    lset positions $index $next
+  }
+
+  set die [$block getDieArea]
+  set index 0
+  foreach entry $targets position $positions {
+    set along [micron $position]
+    switch $edge {
+      west  { set location [list 0 $along] }
+      east  { set location [list [micron [$die xMax]] $along] }
+      south { set location [list $along 0] }
+      north { set location [list $along [micron [$die yMax]]] }
+    }
+    place_pin -pin_name [lindex $entry 0] -layer [lindex $layers [expr {$index % [llength $layers]}]] \
+      -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
 # Core area less macros with their halos and hard placement blockages, as the floorplan's utilization counts it.
 proc free_core_area {} {
   set block [ord::get_db_block]
@@ -484,10 +619,20 @@ proc union_area {boxes clip} {
 }
 
 # Cells that joined after the fences were drawn (port and repair buffers, or logic of no group that the placer put
-# inside a fence) join the fence they stand in, so that legalization keeps them there.
+# inside a fence) join the fence they stand in, so that legalization keeps them there. A cell that stands off the
+# rows (over a macro, in a halo or beside the SRAMs) joins the nearest fence and moves into it, unless rows outside
+# the fences lie nearer: the legalizer keeps cells of no group out of the fences and would carry it to the strips.
 proc adopt_into_fences {} {
   set block [ord::get_db_block]
+  set fences {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$block findGroup [$region getName]]]
+    }
+  }
+  set open_rows [rows_outside $fences]
   set adopted 0
+  set moved 0
   foreach inst [$block getInsts] {
     if {[$inst isBlock] || [$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} {
       continue
@@ -495,18 +640,115 @@ proc adopt_into_fences {} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach region [$block getRegions] {
-      foreach fence_box [$region getBoundaries] {
-        if {$x >= [$fence_box xMin] && $x < [$fence_box xMax] && $y >= [$fence_box yMin] && $y < [$fence_box yMax]} {
-          [$block findGroup [$region getName]] addInst $inst
-          incr adopted
-          break
-        }
-      }
-      if {[$inst getGroup] ne "NULL"} {
-        break
+    set nearest ""
+    set nearest_distance ""
+    foreach fence $fences {
+      set distance [box_distance $fence $x $y]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $fence
+        set nearest_distance $distance
       }
     }
+    if {$nearest eq ""} {
+      continue
+    }
+    if {$nearest_distance > 0} {
+      set row_distance ""
+      foreach row $open_rows {
+        set distance [box_distance $row $x $y]
+        if {$row_distance eq "" || $distance < $row_distance} {
+          set row_distance $distance
+        }
+      }
+      if {$row_distance ne "" && $row_distance <= $nearest_distance} {
+        continue
+      }
+      lassign $nearest x1 y1 x2 y2
+      set width [$box dx]
+      set height [$box dy]
+      $inst setLocation [expr {min(max([$box xMin], $x1), $x2 - $width)}] [expr {min(max([$box yMin], $y1), $y2 - $height)}]
+      incr moved
+    }
+    [lindex $nearest 4] addInst $inst
+    incr adopted
   }
-  puts "fences: $adopted cells joined the fence they stand in"
+  puts "fences: $adopted cells joined a fence, $moved of them moved into it from off the rows"
+}
+
+# Pieces of the rows that no fence covers.
+proc rows_outside {fences} {
+  set pieces {}
+  foreach row [[ord::get_db_block] getRows] {
+    set bounds [$row getBBox]
+    set cuts {}
+    foreach fence $fences {
+      lassign $fence x1 y1 x2 y2
+      if {$y1 < [$bounds yMax] && $y2 > [$bounds yMin] && $x1 < [$bounds xMax] && $x2 > [$bounds xMin]} {
+        lappend cuts [list $x1 $x2]
+      }
+    }
+    set start [$bounds xMin]
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut x1 x2
+      if {$x1 > $start} {
+        lappend pieces [list $start [$bounds yMin] $x1 [$bounds yMax]]
+      }
+      set start [expr {max($start, $x2)}]
+    }
+    if {[$bounds xMax] > $start} {
+      lappend pieces [list $start [$bounds yMin] [$bounds xMax] [$bounds yMax]]
+    }
+  }
+  return $pieces
+}
+
+proc box_distance {box x y} {
+  lassign $box x1 y1 x2 y2
+  return [expr {max(0, $x1 - $x, $x - $x2) + max(0, $y1 - $y, $y - $y2)}]
+}
+
+# PORT BUFFERS
+# Top row of a fence's box that reaches farthest east, in database units.
+proc east_box_top_row {fence_name} {
+  set block [ord::get_db_block]
+  set region [$block findRegion $fence_name]
+  if {$region eq "NULL"} {
+    error "no fence $fence_name"
+  }
+  set east ""
+  foreach box [$region getBoundaries] {
+    if {$east eq "" || [$box xMax] > [$east xMax]} {
+      set east $box
+    }
+  }
+  set row_height [[find_site $::site_name] getHeight]
+  return [list [$east xMin] [expr {[$east yMax] - $row_height}] [$east xMax] [$east yMax]]
+}
+
+proc band_top_row {} {
+  return [east_box_top_row band]
+}
+
+# Each port's buffer goes to the box, below or beside its pin, for the legalizer to settle.
+proc move_port_buffers {ports box} {
+  set block [ord::get_db_block]
+  lassign $box x1 y1 x2 y2
+  set moved 0
+  foreach port $ports {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+      set width [[$inst getMaster] getWidth]
+      set x [expr {min(max($pin_x - $width / 2, $x1), $x2 - $width)}]
+      set y [expr {min(max($pin_y, $y1), $y2 - [[$inst getMaster] getHeight])}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "port buffers: $moved moved next to their loads"
 }
