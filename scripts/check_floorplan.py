@@ -240,6 +240,8 @@ def utilization(design, library):
             box = outline(component, library)
             left, bottom, right, top = component["halo"] or (0, 0, 0, 0)
             keepouts.append((box[0] - left, box[1] - bottom, box[2] + right, box[3] + top))
+        elif macro["class"] == "CORE SPACER" or re.match(r"(FILLER|DECAP)", component["master"]):
+            continue  # fill and decap take what the cells leave
         else:
             cells += macro["width"] * macro["height"]
     keepouts += [box for box, soft in design["blockages"] if not soft]

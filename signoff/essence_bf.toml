@@ -56,4 +56,3 @@ name = "s_axi_*"
 modes = ["shift"]
 input_ns = [0.0, 0.710]
 output_ns = [0.0, 0.710]
-against = "pin"
