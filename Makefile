@@ -10,7 +10,7 @@ include flow/top.mk
 include scripts/reports.mk
 include tools/reports.mk
 
-.PHONY: all test ci model bench synth place signoff-early check-floorplan clean
+.PHONY: all model clean
 
 all: place
 
@@ -19,3 +19,51 @@ model:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# CHECKS OF THE SOURCES
+.PHONY: check-sources
+check-sources:
+	python3 model/test_model.py
+	python3 model/gen_vectors.py --check
+	python3 scripts/gen_sincos_table.py --check
+
+# SIGN-OFF OF FUNCTION
+# Each run has its own folder, because a run empties the folder it writes.
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+.PHONY: signoff-function-tile signoff-function-top
+signoff-function-tile:
+	signoff run signoff/bf_tile.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(BUILD)/signoff/function_bf_tile
+
+signoff-function-top:
+	signoff run signoff/essence_bf.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(BUILD)/signoff/function_essence_bf
+
+# EARLY SIGN-OFF OF THE PLACED LEVELS
+.PHONY: signoff-early-tile signoff-early-top
+signoff-early-tile: $(TILE_DIR)/place/bf_tile.def
+	signoff run signoff/bf_tile.toml --early $< -j $(THREADS) --out $(BUILD)/signoff/early_bf_tile
+
+signoff-early-top: $(TOP_DIR)/place/essence_bf.def
+	signoff run signoff/essence_bf.toml --early $< -j $(THREADS) --out $(BUILD)/signoff/early_essence_bf
+
+# FLOW RESULTS
+# Negative slack or a router violation fails unless signoff/pending lists it.
+TILE_FLOW_STAGE ?= final
+TOP_FLOW_STAGE ?= final
+.PHONY: check-flow-tile check-flow-top check-flow-fault
+check-flow-tile: $(TILE_DIR)/$(TILE_FLOW_STAGE)/bf_tile.def
+	python3 scripts/check_flow.py --level bf_tile --summary $(TILE_DIR)/$(TILE_FLOW_STAGE)/summary.rpt \
+	  --drc $(TILE_DIR)/$(TILE_FLOW_STAGE)/drc.rpt
+
+check-flow-top: $(TOP_DIR)/$(TOP_FLOW_STAGE)/essence_bf.def
+	python3 scripts/check_flow.py --level essence_bf --summary $(TOP_DIR)/$(TOP_FLOW_STAGE)/summary.rpt \
+	  --drc $(TOP_DIR)/$(TOP_FLOW_STAGE)/drc.rpt
+
+# The flow check must fail on a stage with negative setup slack and a short.
+check-flow-fault:
+	! python3 scripts/check_flow.py --level bf_tile --summary tests/cases/check_flow/negative_setup.rpt \
+	  --drc tests/cases/check_flow/one_short.drc --pending /dev/null
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci: check-sources signoff-function-tile signoff-function-top eqcheck-tile signoff-early-tile \
+    check-flow-tile check-flow-top check-flow-fault signoff-early-top check-floorplan check-floorplan-fault report-faults

@@ -1,0 +1,88 @@
+Runs
+====
+
+One row per run that decided something; each has a record beside this table. Slack is at SS for setup and FF for hold, in ps; area is the level's own cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - router DRC
+     - area (um2)
+   * - first-synthesis
+     - both
+     - 8a78d42
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,744 (tile, logic)
+   * - tile-placement, no setup repair
+     - tile
+     - 8a78d42
+     - placement
+     - -29.8
+     - -1,825
+     - +19.3
+     - 
+     - 
+     - 3,409 (scan netlist)
+   * - tile-placement, setup repair
+     - tile
+     - 8a78d42
+     - placement
+     - +25.5
+     - 0
+     - +19.3
+     - 
+     - 
+     - 3,409 (scan netlist)
+   * - top-placement, first
+     - top
+     - 465a8fb
+     - placement
+     - -512
+     - 
+     - +9.9
+     - 
+     - 
+     - 3,433
+   * - top-placement, fixes
+     - top
+     - 0c850f4
+     - placement
+     - +16.3
+     - 0
+     - +20.3
+     - 
+     - 
+     - 3,735
+   * - tile-signoff, first routed
+     - tile
+     - e30825d
+     - sign-off
+     - +20.3
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 3,716
+   * - tile-signoff
+     - tile
+     - baae8ab
+     - sign-off, PASS
+     - +17.0
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 3,686

@@ -1,0 +1,15 @@
+name,figure,value
+bf_tile,bench_latency_cycles,10
+bf_tile,bench_throughput_permille,1000
+bf_tile,cell_area_um2,3686.33
+bf_tile,core_area_um2,5219.41
+bf_tile,die_area_um2,5219.41
+bf_tile,excepted_endpoints,0
+bf_tile,exceptions,4
+bf_tile,hold_slack_ns,0.008154
+bf_tile,period_ns,0.709
+bf_tile,power_mw,10.3307
+bf_tile,setup_slack_ns,0.016989
+bf_tile,synth_cells,24019
+bf_tile,timed_endpoints,14974
+bf_tile,wire_length_um,106511
