@@ -9,6 +9,7 @@ include flow/tile.mk
 include flow/top.mk
 include scripts/reports.mk
 include tools/reports.mk
+include tools/scan.mk
 
 .PHONY: all model clean
 
@@ -66,4 +67,5 @@ check-flow-fault:
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci: check-sources signoff-function-tile signoff-function-top eqcheck-tile signoff-early-tile \
-    check-flow-tile check-flow-top check-flow-fault signoff-early-top check-floorplan check-floorplan-fault report-faults
+    check-flow-tile check-flow-top check-flow-fault signoff-early-top check-floorplan check-floorplan-fault report-faults \
+    scan-shift-tile scan-shift-fault
