@@ -30,7 +30,7 @@ check-sources:
 
 # SIGN-OFF OF FUNCTION
 # Each run has its own folder, because a run empties the folder it writes.
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 .PHONY: signoff-function-tile signoff-function-top
 signoff-function-tile:
 	signoff run signoff/bf_tile.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(BUILD)/signoff/function_bf_tile

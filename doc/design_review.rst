@@ -1,9 +1,9 @@
 Essence-BF design review
 ========================
 
-The plan was reviewed against the specification's targets by working concrete cases through it, and each fault found was fixed in the plan. Rows 1 to 17 are the faults found in the first plan. Rows 18 to 22 are the cases worked through the change that passes the lane through the tiles. Where a later change altered a first fix, the row gives the fix as it now stands.
+The plan was reviewed against the specification's targets by working concrete cases through it, and each fault found was fixed in the plan. Rows 1 to 17 are the faults found in the first plan. Rows 18 to 22 are the cases worked through the change that passes the lane through the tiles. Rows 23 to 26 are faults that the testbench, the top's first placement and its floorplan found after the first synthesis. Where a later change altered a first fix, the row gives the fix as it now stands.
 
-"Bench" names a run of the top-level testbench (``bench run test=NAME``).
+"Bench" names a run of the top-level testbench (``bench run test=NAME``). The floorplan target script runs as ``make check-floorplan``, the four-state reset simulation as ``make four-state-reset`` and the scan shift simulation as ``make scan-shift-tile``. Global-route congestion is reported by the top's route stage, and the first synthesis is recorded in runs/first-synthesis.rst.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ The plan was reviewed against the specification's targets by working concrete ca
    * - 4
      - A 59 x 96 um tile holds about 4,078 um^2 of cells at 72%, but 37,000 cells with their scan flops, taps, clock tree and repair need 4,450 to 4,950 um^2 (79% to 87%).
      - serious
-     - Tile outline from the cell area with those overheads, now 64 x 108 um on whole rows and sites, and recomputed from the first synthesis.
+     - Tile outline from the scan netlist's cell area, grown by the measured 9% for clock tree and repair, plus taps, over 72%. It is now 54.918 x 95.040 um on whole rows and sites.
      - first synthesis, floorplan target script
    * - 5
      - The stage with column 3, the upstream addition and the saturation needed about 550 ps against about 540 ps at SS, and the planned stages ranged from 350 to 550 ps, far beyond the 50 ps balance.
@@ -53,7 +53,7 @@ The plan was reviewed against the specification's targets by working concrete ca
      - No AXI4-Lite clock left the block, so a master with its own divide-by-two could run on the other phase and miss every AXI4-Lite port by about 1 ps before any wire.
      - serious
      - ``axi_clk`` is driven out on ``axi_clk_out``, and the AXI4-Lite budgets count from that pin.
-     - every bench run drives the master from ``axi_clk_out``, among them bench run test=axi_errors; sign-off timing in ``func``
+     - every bench run drives the master from ``axi_clk_out``, among them bench run test=axi_errors
    * - 9
      - The synchronous reset never reached the gated tracking registers, whose gates open only on a write or a frame start, so they kept old or unknown values after ``rst_n``.
      - serious
@@ -87,13 +87,13 @@ The plan was reviewed against the specification's targets by working concrete ca
    * - 15
      - The mid channel's 620 tracks counted M2 under cells. M4 and M6 give about 364 tracks for a bus of 304 to 336 bits.
      - minor
-     - Channel of 37 rows (9.99 um), the chain on M4 and M6, and no cells between the column adders.
-     - global-route congestion map
+     - Channel of 37 rows (9.99 um) with the chain on M4 and M6. A channel of 32 rows overflowed 1,179 edges in global routing.
+     - global-route congestion
    * - 16
      - Strips of 4 um held about 145 tracks against about 147 wires before scan and resets.
      - minor
-     - The feeder's column delays, the register bus and the read replies now run in the lane through the tiles, so the strips carry only reset, scan and test wires in about two rows.
-     - global-route congestion map, floorplan target script
+     - The feeder's column delays, the register bus and the read replies now run in the lane through the tiles, so the strips carry only reset, scan and test wires in 4 rows.
+     - global-route congestion, floorplan target script
    * - 17
      - A 59 x 96 um tile is off the row and site grid and leaves partial rows at the channel.
      - minor
@@ -117,10 +117,30 @@ The plan was reviewed against the specification's targets by working concrete ca
    * - 21
      - With strips of about 22 rows the top's placeable area was about twice its cell area, so the top could not reach 66% utilization.
      - serious
-     - Lanes through the tiles, strips of about two rows, the feeder in a west column, and the keep-outs between the column adders sized from the first synthesis.
+     - Lanes through the tiles, strips of 4 rows and the feeder in a west column. Row 26 gives the column's width.
      - floorplan target script, first synthesis
    * - 22
      - Grouping paths by their edge from the feeder mixed functions across columns, since tile c's ranks come c cycles after tile 0's, so the stage-balance figure compared unlike paths.
      - minor
      - Stages are grouped by function, by the rank of the endpoint, from R1->R2 to R9->R10 across all tiles and columns, with the lane paths in R1->R2.
      - stage-balance report
+   * - 23
+     - The AXI4-Lite slave saw the core reset one register after the top's first core reset register, so a handshake could complete up to two ``clk`` cycles after the register port had entered reset. A transfer was then accepted while the logic behind the port was in reset.
+     - serious
+     - The slave samples the synchronizer's output, and the core logic enters reset one edge later, so the readies are closed before the register port resets.
+     - bench run test=resets_core, bench run test=resets_both
+   * - 24
+     - The SRAM address, enable and write pins were driven through the port arbitration and an address mux whose select had a fan-out of 94, about 80 um from the band, which missed setup by about 290 ps at placement.
+     - serious
+     - The pins are driven straight from registers. The port decision is taken a cycle ahead, and a write that has waited one cycle takes the port from the next read.
+     - bench run test=ring_stall (dropped reads), placement timing (runs/top-placement.rst)
+   * - 25
+     - ``s_axi_rdata`` changed after an AXI4-Lite reset dropped a read response.
+     - minor
+     - The read-data register loads only outside reset.
+     - bench run test=resets_axi
+   * - 26
+     - With a west column of 5 um and strips of two rows, which the row cutter drops, the top could not reach 66% utilization.
+     - serious
+     - The west column is cut to 1.998 um, set by the nets that cross it, and the strips are 4 rows.
+     - floorplan target script

@@ -22,7 +22,7 @@ Pin edges
    * - south
      - ``clk``, ``axi_clk_out``, ``rst_n``, ``s_axi_aresetn``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 
-The outline is about 1.4:1 with the long edges north and south. A block's ring output on its east edge faces the next block's ring input on its north edge, so the ring between blocks turns one corner. The filterbank should stand west of the block, since the sample inputs have the tightest budget after the ring output.
+The block is 288.252 x 204.390 um (1.41:1) with the long edges north and south (top floorplan report, commit baae8ab). A block's ring output on its east edge faces the next block's ring input on its north edge, so the ring between blocks turns one corner. The filterbank should stand west of the block, since the sample inputs have the tightest budget after the ring output.
 
 Clocks
 ------
@@ -70,7 +70,7 @@ Underrun and unpaired are sticky and are cleared by writing 1. Underrun reports 
 Reset sequencing
 ----------------
 
-* At power-up, hold both ``rst_n`` and ``s_axi_aresetn`` low. ``axi_clk_out`` starts 4 ``clk`` cycles into the first ``rst_n``.
+* At power-up, hold both ``rst_n`` and ``s_axi_aresetn`` low. ``axi_clk_out`` starts at the latest 5 ``clk`` cycles into the first ``rst_n`` (*Essence-BF interface*, section Clocks).
 * Keep ``rst_n`` low for at least 8 ``clk`` cycles, and ``s_axi_aresetn`` low for at least 4 rising edges of ``axi_clk_out`` after it has started.
 * Release them in either order. The slave takes no transfer until both resets are over.
 * After ``rst_n`` the block drops every channel for a few cycles, the control and status registers and all tracking registers are 0, and the products stay 0 until the first valid frame start. Load the tracking registers and then set ``upstream_enable``.
@@ -106,4 +106,4 @@ Scan and test
      - 5 ns
      - one or more clock pulses between shifts
 
-``test_mode`` forces every clock gate on, the ``axi_clk`` divider's gate included, so ``axi_clk_out`` follows ``clk`` in test. Each chain runs through part of the top and one chain in each of two tiles of a column. The chain lengths are recorded in runs/ with the layout that stitched them.
+``test_mode`` forces every clock gate on, the ``axi_clk`` divider's gate included, so ``axi_clk_out`` follows ``clk`` in test. Each chain runs through part of the top and one chain in each of two tiles of a column. The layout stage that stitches the chains reports their lengths.

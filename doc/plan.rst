@@ -3,7 +3,7 @@ Essence-BF plan
 
 Essence-BF is the frequency-domain beamformer of one ring segment, built as an ASAP7 hard macro at 1.41 GHz (709 ps). Each cycle it takes one channel of eight antennas, weights every antenna for eight beams, sums the antennas per beam, adds the partial beam from the upstream chip and drives the result to the downstream chip. What the ports and registers do is specified in *Essence-BF interface*. This note covers the structure, the pipeline, the floorplan, the clocks and the budgets.
 
-The sizes and outlines below are first estimates. The first synthesis replaces them, and runs/ records the synthesis figures and the outlines derived from them.
+The sizes and outlines below are those measured on the first synthesis and placement. Each figure names its run record and the commit that made it.
 
 Levels and names
 ----------------
@@ -14,17 +14,28 @@ Levels and names
    * - level
      - module
      - instances
-     - own cells, first estimate
+     - synthesized cells
+     - flops
+     - clock gates
+     - placed cells
    * - tile
      - ``bf_tile``
      - ``u_tile_0`` to ``u_tile_7``, tile a serves antenna a
-     - 37,000
+     - 24,019
+     - 3,500
+     - 48
+     - 26,954
    * - top
      - ``essence_bf``
      - one
-     - 28,000, plus six SRAMs
+     - 21,339 own, plus six SRAMs
+     - 5,097
+     - 1
+     - about 25,000
 
-* Beams per tile is the parameter ``BEAMS`` of ``bf_tile``, default 8, range 5 to 8. It is set once in the RTL and never overridden at an instance. We set it from the first synthesis to the value that comes nearest to 325,000 placed cells for the eight tiles and the top together. The figures stand in runs/. The top's ring ports are eight beams wide whatever ``BEAMS`` is.
+Synthesized figures are from runs/first-synthesis.rst (commit 8a78d42). The tile's placed cells are from runs/tile-signoff.rst (commit baae8ab) and the top's are rounded from its placement at the same commit, whose utilization runs/top-placement.rst records. The first estimate was 37,000 cells a tile and 28,000 at the top.
+
+* Beams per tile is the parameter ``BEAMS`` of ``bf_tile``, default 8, range 5 to 8. It is set once in the RTL and never overridden at an instance. It was to be set to the value that comes nearest to the estimate of 325,000 placed cells for the eight tiles and the top together. With eight beams the block places about 8 x 26,954 + 25,000 = 241,000 cells, and every smaller value moves the total further below the estimate, so ``BEAMS`` stays at 8, the top of its range. We add no logic to reach a size. The top's ring ports are eight beams wide whatever ``BEAMS`` is.
 * Three wrappers hold every kit cell and macro: ``clock_gate`` (the ICG with test enable), ``sync_cell`` (two-flop synchronizer) and ``ring_bank`` (one ``fakeram_256x128``). No other module instantiates a kit cell.
 * Modes are ``func`` and ``shift``. Clocks are ``clk`` (port), ``axi_clk`` (generated at the top) and ``axi_clk_out`` (generated on its output port).
 
@@ -189,7 +200,7 @@ The AXI4-Lite delays count from the ``axi_clk_out`` pin, with a period of 1,418 
 Tile
 ~~~~
 
-The tile's budgets split the top's stages that cross its boundary. The clock OCV through a tile's own tree (about 20 ps) is counted in the crossing stage.
+The tile's budgets split the top's stages that cross its boundary. Delays count from the mean clock arrival at the tile's registers, and the clock OCV between two tiles' trees (about 20 ps) is counted in the sending side.
 
 .. list-table::
    :header-rows: 1
@@ -202,118 +213,141 @@ The tile's budgets split the top's stages that cross its boundary. The clock OCV
    * - ``lane_in_*``
      - west
      - R1->R2 (lane)
-     - input 180 ps
-     - about 460 ps from pin to lane_out and R2
+     - input 155 ps
+     - 533 ps from pin to lane_out and R2, setup included
    * - ``lane_out_*``
      - east
      - R1->R2 (lane)
-     - output 510 ps
+     - output 538 ps
      - at most 150 ps from clock to pin
    * - ``read_in_*``
      - east
      - register bus
-     - input 180 ps
+     - input 155 ps
      - as ``lane_in_*``
    * - ``read_out_*``
      - west
      - register bus
-     - output 510 ps
+     - output 538 ps
      - as ``lane_out_*``
    * - ``prod_i``, ``prod_q``
      - north
      - R5->R6 to R8->R9
-     - output 530 ps
+     - output 538 ps
      - at most 150 ps from clock to pin
    * - ``rst_n``
      - south
      - reset tree
-     - input 450 ps
-     - about 200 ps to the tile's reset register
-   * - ``scan_*``, ``test_mode``
+     - input 400 ps
+     - 288 ps to the tile's reset register
+   * - ``scan_en``, ``test_mode``
      - south
-     - ``shift`` only
-     - input and output 2,000 ps
-     - static in ``func``
+     - static in each mode
+     - input 400 ps
+     - shapes their buffer trees only
+   * - ``scan_in``
+     - south
+     - scan chain, both modes
+     - input 155 ps
+     - as ``lane_in_*``
+   * - ``scan_out``
+     - south
+     - scan chain, both modes
+     - output 538 ps
+     - as ``lane_out_*``
 
-The lane budget is a register-to-register path over two tiles: 150 ps from clock to the east pin of the upstream tile, about 10 ps across the 1 um gap, 20 ps of clock OCV, then 460 ps to the first register of the next tile, with setup and uncertainty. The input delay is 150 + 10 + 20 = 180 ps, and the output delay is 10 + 20 + 460 + 20 = 510 ps. The product budget leaves the column adder about 490 ps for its wire from the tile's product edge into the channel and its three-operand add.
+A lane register-to-register path spans two tiles. After 21 ps of setup uncertainty it has 688 ps. The sending register (the lane register of the tile to the west, or the top's feeder) keeps 150 ps for clock-to-output, the port buffer, the wire to its edge and 20 ps of clock OCV between the two trees, and the 1 um gap takes 5 ps. The input delay is therefore 150 + 5 = 155 ps, and the output delay is 688 - 150 = 538 ps, which covers the gap and the receiving tile's 533 ps. The read reply and the scan links between chain segments are built the same way and take the same figures.
+
+The product register keeps the same 150 ps, which leaves the top 538 ps for the channel wire, the three-operand add and setup. The row's reset register at the top drives ``rst_n`` of the four tiles of its row along the strip, up to 280 um of buffered wire, which comes to about 400 ps with its clock-to-output. ``scan_en`` and ``test_mode`` run along the same strip and take the same 400 ps, though each mode holds them constant.
 
 Floorplan
 ---------
 
-The figures here are first estimates from the cell counts above. The first synthesis replaces them by the same formulas, and runs/ records the synthesis figures and the outlines that result.
+Both outlines are computed by the floorplan scripts from the synthesized netlists. The first estimate, a 64 x 108 um tile in a die of about 319 x 228 um, was replaced once the first synthesis came out a third smaller.
 
 Tile outline
 ~~~~~~~~~~~~
 
-The tile's area is its standard-cell area over 72%. The cell area counts the 37,000 logic cells, about 3,400 scan flops, taps, the clock tree and repair buffers, which gives 4,450 to 4,950 um^2, so
+The tile's area is the cell area of its scan netlist, grown by the clock tree and repair, plus taps, over 72%:
 
-   A_tile = 4,950 / 0.72 = about 6,900 um^2
+   A_tile = (A_cells x 1.09 + A_taps) / 0.72 = (3,408.8 x 1.09 + 41.1) / 0.72 = about 5,218 um^2
 
-The outline takes whole rows (0.270 um) and whole sites (0.054 um). Its aspect follows from the die's 1.4:1 (below): 400 rows by 1,185 sites, that is 63.99 x 108.00 um (6,911 um^2).
+The growth of 9% was measured from the scan netlist to the first routed tile, which reached 69.9% in an outline sized for 12% growth (runs/tile-signoff.rst, commit e30825d). The outline takes an even number of whole rows (0.270 um) and whole sites (0.054 um). Its aspect follows from the die's 1.4:1, which gives a tile width of 0.7 h - 11.59 um for a tile height h. The result is 54.918 x 95.040 um (1,017 sites x 352 rows), and the routed tile reaches 71.2% (runs/tile-signoff.rst, commit baae8ab).
+
+The tile's solution takes the die's fixed terms from the first estimate (a 5 um west column and strips of two rows) and expects a die of 284.3 x 203.2 um. The die came out slightly wider (below), at 1.41:1, and we keep the tile as it is.
 
 Die
 ~~~
 
-With tile width w and height h:
+With the tile pitch p and the gap g between tiles:
 
-   W = w_west + 4w + 3g + w_east
+   W = 2 m_x + w_west + 4 p - g + w_band + 3 p_sram
 
-   H = 2h + h_mid + 2h_strip
+   H = 2 m_y + 2 h + h_mid + 2 h_strip
 
 .. list-table::
    :header-rows: 1
 
    * - term
-     - estimate
+     - value
      - reason
+   * - m_x, m_y
+     - 1.026 um, 1.080 um
+     - core margin of 19 sites and 4 rows, so the rows stay on the M2 tracks
    * - w_west
-     - 5 um
-     - feeder, AXI4-Lite slave, register port, synchronizers, divider
+     - 1.998 um
+     - set by the 100 to 134 nets that cross the column in global routing (register bus and read replies), not by its 210 um^2 of logic
+   * - p
+     - 56.160 um
+     - tile width plus at least 1 um, rounded up to a multiple of 0.432 um so the tile's M5 pins stand on the top's tracks
    * - g
-     - 1 um
-     - gaps between tiles in a row, no cells, the lane crosses on M4 and M6
-   * - w_east
-     - 54.66 um
-     - three SRAMs of 16.72 um, each with a 1.5 um pin-access gap on its west
+     - 1.242 um
+     - gap between the tiles of a row, no cells, the lane crosses on M4 and M6
+   * - w_band
+     - 6.048 um
+     - widening of the band, for its 2,019 um^2 of logic, which the room between the SRAM rows cannot hold at the fence density
+   * - p_sram
+     - 18.252 um
+     - SRAM of 16.74 um (whole sites) behind a pin-access gap of 1.512 um
    * - h_mid
-     - 9.99 um
-     - 37 rows
+     - 9.990 um
+     - 37 rows. At 32 rows global routing overflowed 1,179 edges, against 9 at 37 (runs/top-placement.rst)
    * - h_strip
-     - 0.54 um
-     - two rows
+     - 1.080 um
+     - 4 rows. The row along the tiles is kept out, and the row cutter drops strips of two rows or fewer
 
-Setting W = 1.4 H and w h = 6,900 um^2 gives h = 108 um and w = 64 um. Then W is about 319 um and H is 227.1 um, which we round up to about 228 um for whole rows at the edges. The die is about 319 x 228 um (1.40:1), with the long edges north and south.
+Tile column c stands at x = 3.024 + 56.16 c um. The die is 288.252 x 204.390 um (1.41:1), with a core of 286.200 x 202.230 um (5,300 sites x 749 rows) and the long edges north and south (top floorplan report, commit baae8ab).
 
 Tiles
 ~~~~~
 
-The south row is placed R0 and the north row MX, so both rows' product edges face the mid channel and their south edges (reset and scan) face a strip. The lane runs west to east along both rows and crosses the 1 um gaps on M4 and M6 at the tiles' west and east edges.
+The south row is placed R0 and the north row MX, so both rows' product edges face the mid channel and their south edges (reset and scan) face a strip. The lane runs west to east along both rows and crosses the gaps on M4 and M6 at the tiles' west and east edges.
 
 Mid channel
 ~~~~~~~~~~~
 
-The channel is 37 rows (9.99 um). Its partial sum runs on M4 (48 nm pitch, 208 tracks) and M6 (64 nm pitch, 156 tracks), 364 tracks in all. The widest stretch carries 16 x 21 = 336 bits of partial sum plus 12 bits of control. Each column adder is placed between the product pins of its two tiles. Cells are kept out of the stretches between the column adders, and those keep-outs are sized last to set the top's utilization.
+The channel is 37 rows (9.99 um). Its partial sum runs on M4 (48 nm pitch, 208 tracks) and M6 (64 nm pitch, 156 tracks), 364 tracks in all. The widest stretch carries 16 x 21 = 336 bits of partial sum plus 12 bits of control. The rows along the tile edges are kept out, because their rails lie on the tile edge where no via reaches them. The control pipeline runs in a lane of two rows along the bottom of the channel. Each column adder is fenced above it, centred on the product pins of its two tiles. The fences need 53.784 um of the 56.160 um pitch, so they take the whole pitch and no keep-outs are left between them.
 
 West column and strips
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The west column, about 5 um wide, holds the feeder and the lane registers of tiles 0 and 4, the AXI4-Lite slave, the register port, the control and status registers, the synchronizers, the reset registers and the clock divider. The AXI4-Lite pins stand at the west end of the south edge beside it.
+The west column, 1.998 um wide, holds the feeder and the lane registers of tiles 0 and 4, the AXI4-Lite slave, the register port, the control and status registers, the synchronizers, the top's reset registers and the clock divider. The AXI4-Lite pins stand at the west end of the south edge beside it.
 
-The north and south strips are about two rows each. They carry only the row's reset, ``scan_en``, ``test_mode`` and the scan links between chains, about 20 wires at their west end against about 34 tracks on M2, M4 and M6.
+The north and south strips are 4 rows each. They carry only the row's reset, ``scan_en``, ``test_mode`` and the scan links between chains. The row registers of the core reset stand in the strips near the tiles' reset pins.
 
 East band
 ~~~~~~~~~
 
-The six SRAMs (16.72 x 84 um, 269 pins on the west edge on M4, blocking M1 to M4) stand in two rows of three side by side, each with a 1.5 um pin-access gap on its west. The north row is placed R0 and the south row MX, so the read-data pins of both rows face the band between them. The band is about 60 um high and sits level with the mid channel. It holds the read capture, the pair register, the upstream addition, the saturation and the output registers. The ring input registers, the even and write registers and the written bits sit at its north end. The ring output runs to pins along the east edge, over the SRAMs on M6 where a pin lies beyond the band. The ring input comes from pins on the north edge above the band and runs south over the north SRAM row.
+The six SRAMs (16.72 x 84 um, 269 pins on the west edge on M4, blocking M1 to M4) stand in two rows of three side by side, each with a pin-access gap on its west. The north row is placed R0 and the south row MX, so the read-data pins of both rows face the band between them. The band is about 34 um high between the SRAM rows and widens by 6.048 um over the full height west of the SRAMs. It holds the read capture, the pair register, the upstream addition, the saturation and the output registers. The ring input registers, the even and write registers and the written bits sit at its north end. The ring output runs to pins along the east edge within the band. The ring input comes from pins on the north edge above the band and runs south over the north SRAM row.
 
 Top utilization
 ~~~~~~~~~~~~~~~
 
-Top utilization is the top's standard-cell area, taps included, over the core less the tiles, the SRAMs and the keep-outs:
+Top utilization is the top's standard-cell area, taps included, over the core less the tiles, the SRAMs with their pin gaps, the gaps between tiles, the kept-out edge rows and the keep-outs of the mid channel:
 
-   U_top = A_top_cells / (A_core - 8 A_tile - 6 A_sram - A_keepout)
+   U_top = (A_cells x 1.12 + A_taps) / A_free
 
-At first estimate A_core = 319 x 228 = 72,730 um^2, the tiles take 55,290 um^2 and the SRAMs 8,430 um^2. The pin-access gaps (760 um^2) and the gaps between tiles (650 um^2) leave about 7,600 um^2. For 66% with about 3,900 um^2 of top cells, the placeable area must be about 5,900 um^2, so the keep-outs between the column adders take about 1,700 um^2 of the mid channel's 2,560 um^2. The measured top cell area from the first synthesis sets that figure.
+The floorplan takes A_cells = 3,429.2 um^2 and A_taps = 94.9 um^2 over A_free = 5,974.2 um^2, which gives 65.9% once the cells have grown by the 12% of clock tree, port buffers and repair. The placed top reaches 67.0% against the target of 66% (runs/top-placement.rst, commit baae8ab).
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -333,7 +367,7 @@ Clocking
 Resets
 ------
 
-``rst_n`` enters a ``sync_cell`` on ``clk`` and ``s_axi_aresetn`` one on ``axi_clk``. Every register behind them resets synchronously, because the kit's scan flop has no asynchronous reset. The core reset is registered twice at the top, once per tile row and once inside the tile. The AXI4-Lite slave samples the synchronizer's output on ``axi_clk`` and closes its readies by the first ``axi_clk`` edge at or after a+2, so the second register keeps the register port out of reset until no handshake can complete any more, whatever the phase of ``axi_clk``. The feeder and the ring input registers take the reset one cycle later than the rest of the top, so that they accept nothing until the tiles are out of reset. Every clock gate's enable includes its domain's reset, so gated registers are reset too.
+``rst_n`` enters a ``sync_cell`` on ``clk`` and ``s_axi_aresetn`` one on ``axi_clk``. Every register behind them resets synchronously, because the kit's scan flop has no asynchronous reset. The core reset runs through the synchronizer, two registers at the top, one register per tile row and one inside the tile. The AXI4-Lite slave samples the synchronizer's output on ``axi_clk`` and closes its readies by the first ``axi_clk`` edge at or after a+2, so the second register keeps the register port out of reset until no handshake can complete any more, whatever the phase of ``axi_clk``. The feeder and the ring input registers take the reset one cycle later than the rest of the top, so that they accept nothing until the tiles are out of reset. Every clock gate's enable includes its domain's reset, so gated registers are reset too.
 
 The minimum lengths cover every pipeline and handshake that a reset must clear:
 
@@ -369,6 +403,13 @@ Budgets
 
 The IR-drop limit of 3% is shared between the levels, since their drops add. Each SRAM is taken at 3.5 mW at full rate, 21 mW for the six. LVT and RVT cells are free.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 274bf6f, the last change to the RTL. With this RTL coverage passed the sign-off's bar of 90% for lines and for branches at both levels, for the tile in runs/tile-signoff.rst and for the top in the coverage check run with the testbench, and the mutant check passed at both levels. The top's coverage and mutant figures are not yet in runs/ and are recorded with the top's sign-off.
+
+From now on an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it gives that reason.
+
 Change from the first plan
 --------------------------
 
@@ -377,4 +418,4 @@ The first plan fed the tiles from the north and south strips. The feeder's colum
 * With strips that wide, the top's placeable area was about twice its cell area, so the top could not reach 66%.
 * ``apply_hold`` was taken from the control register when a column saw its frame start. A change of ``apply_hold`` between the frame starts of two columns applied a steering update in some antennas and not in others.
 
-We now pass the lane through the tiles. The column delay is the lane register in each tile, ``apply_hold`` travels in the lane beside the samples, and the strips shrink to about two rows. The feeder, the AXI4-Lite slave, the register port and the synchronizers move to the west column. The lane and the read reply add about 150 flops to each tile.
+We now pass the lane through the tiles. The column delay is the lane register in each tile, ``apply_hold`` travels in the lane beside the samples, and the strips shrink to a few rows (4 in the floorplan, since the row cutter drops strips of two rows). The feeder, the AXI4-Lite slave, the register port and the synchronizers move to the west column. The lane and the read reply add about 150 flops to each tile.
