@@ -8,3 +8,5 @@ PNR = laypnr -exit -no_splash -threads $(THREADS)
 # EQUIVALENCE
 EQUIV_TILE = tools/eqcheck_tile.sh
 EQUIV_TILE_FILES = tools/eqcheck_tile.sh tools/eqcheck_tile.yaml
+EQUIV_TOP = tools/eqcheck_top.sh
+EQUIV_TOP_FILES = tools/eqcheck_top.sh tools/eqcheck_top.yaml
