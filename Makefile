@@ -10,6 +10,7 @@ include flow/top.mk
 include scripts/reports.mk
 include tools/reports.mk
 include tools/scan.mk
+include tools/equiv.mk
 
 .PHONY: all model clean
 
@@ -66,6 +67,6 @@ check-flow-fault:
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: check-sources signoff-function-tile signoff-function-top eqcheck-tile signoff-early-tile \
+ci: check-sources signoff-function-tile signoff-function-top equiv-tile equiv-top signoff-early-tile \
     check-flow-tile check-flow-top check-flow-fault signoff-early-top check-floorplan check-floorplan-fault report-faults \
     scan-shift-tile scan-shift-fault

@@ -14,7 +14,7 @@ TILE_CORNERS := ss ff tt
 
 export PLATFORM_DIR LIB_DIR THREADS
 
-.PHONY: libs synth-tile synth-top floorplan-tile place-tile cts-tile route-tile eco-tile final-tile views-tile eqcheck-tile eqcheck-tile-fault signoff-tile
+.PHONY: libs synth-tile synth-top floorplan-tile place-tile cts-tile route-tile eco-tile final-tile views-tile signoff-tile
 
 # LIBRARIES
 # The kit's Liberty files are unpacked into the build folder at run time.
@@ -54,7 +54,7 @@ $(TOP_DIR)/synth/essence_bf.v: $(RTL_FILES) constraints/essence_bf.func.sdc cons
 # FLOORPLAN
 floorplan-tile: $(TILE_DIR)/floorplan/bf_tile.odb
 
-$(TILE_DIR)/floorplan/bf_tile.odb: $(TILE_DIR)/synth/bf_tile.v flow/tile/floorplan.tcl flow/tile/pdn.tcl flow/tile/pins.tcl flow/common/setup.tcl flow/common/design.tcl flow/common/cells.tcl flow/common/scan_swap.tcl
+$(TILE_DIR)/floorplan/bf_tile.odb: $(TILE_DIR)/synth/bf_tile.v flow/tile/floorplan.tcl flow/tile/pdn.tcl flow/tile/pins.tcl flow/common/setup.tcl tools/layout_hooks.tcl flow/common/design.tcl flow/common/cells.tcl flow/common/scan_swap.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	NETLIST=$< OUT=$(@D) $(PNR) -log $(@D)/floorplan.log flow/tile/floorplan.tcl > /dev/null
 	cat $(@D)/outline.rpt
@@ -62,7 +62,7 @@ $(TILE_DIR)/floorplan/bf_tile.odb: $(TILE_DIR)/synth/bf_tile.v flow/tile/floorpl
 # PLACEMENT
 place-tile: $(TILE_DIR)/place/bf_tile.def
 
-$(TILE_DIR)/place/bf_tile.def: $(TILE_DIR)/floorplan/bf_tile.odb flow/tile/place.tcl flow/tile/layers.tcl flow/common/setup.tcl flow/common/design.tcl flow/common/reports.tcl constraints/bf_tile.flow.sdc constraints/bf_tile.common.sdc flow/common/scan_stitch.tcl
+$(TILE_DIR)/place/bf_tile.def: $(TILE_DIR)/floorplan/bf_tile.odb flow/tile/place.tcl flow/tile/layers.tcl flow/common/setup.tcl tools/layout_hooks.tcl flow/common/design.tcl flow/common/reports.tcl constraints/bf_tile.flow.sdc constraints/bf_tile.common.sdc flow/common/scan_stitch.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	IN=$< OUT=$(@D) $(PNR) -log $(@D)/place.log flow/tile/place.tcl > /dev/null
 	cat $(@D)/summary.rpt
@@ -70,7 +70,7 @@ $(TILE_DIR)/place/bf_tile.def: $(TILE_DIR)/floorplan/bf_tile.odb flow/tile/place
 # CLOCK TREE
 cts-tile: $(TILE_DIR)/cts/bf_tile.def
 
-$(TILE_DIR)/cts/bf_tile.def: $(TILE_DIR)/place/bf_tile.def flow/tile/cts.tcl flow/tile/layers.tcl flow/tile/report.tcl flow/common/corners.tcl flow/common/design.tcl constraints/bf_tile.flow.sdc constraints/bf_tile.common.sdc
+$(TILE_DIR)/cts/bf_tile.def: $(TILE_DIR)/place/bf_tile.def flow/tile/cts.tcl flow/tile/layers.tcl flow/tile/report.tcl flow/common/corners.tcl tools/layout_hooks.tcl flow/common/design.tcl constraints/bf_tile.flow.sdc constraints/bf_tile.common.sdc
 	rm -rf $(@D) && mkdir -p $(@D)
 	IN=$(TILE_DIR)/place/bf_tile.odb OUT=$(@D) $(PNR) -log $(@D)/cts.log flow/tile/cts.tcl > /dev/null
 	cat $(@D)/summary.rpt
@@ -78,7 +78,7 @@ $(TILE_DIR)/cts/bf_tile.def: $(TILE_DIR)/place/bf_tile.def flow/tile/cts.tcl flo
 # ROUTING
 route-tile: $(TILE_DIR)/route/bf_tile.def
 
-$(TILE_DIR)/route/bf_tile.def: $(TILE_DIR)/cts/bf_tile.def flow/tile/route.tcl flow/tile/layers.tcl flow/tile/report.tcl flow/common/corners.tcl flow/common/design.tcl constraints/bf_tile.flow.sdc constraints/bf_tile.common.sdc
+$(TILE_DIR)/route/bf_tile.def: $(TILE_DIR)/cts/bf_tile.def flow/tile/route.tcl flow/tile/layers.tcl flow/tile/report.tcl flow/common/corners.tcl tools/layout_hooks.tcl flow/common/design.tcl constraints/bf_tile.flow.sdc constraints/bf_tile.common.sdc
 	rm -rf $(@D) && mkdir -p $(@D)
 	IN=$(TILE_DIR)/cts/bf_tile.odb OUT=$(@D) $(PNR) -log $(@D)/route.log flow/tile/route.tcl > /dev/null
 	grep -A12 'Final congestion report' $(@D)/route.log | tail -n +2
@@ -88,7 +88,7 @@ $(TILE_DIR)/route/bf_tile.def: $(TILE_DIR)/cts/bf_tile.def flow/tile/route.tcl f
 # Repairs what the routed tile still misses on extracted wires, and routes the change.
 eco-tile: $(TILE_DIR)/eco/bf_tile.def
 
-$(TILE_DIR)/eco/bf_tile.def: $(TILE_DIR)/route/bf_tile.def flow/tile/eco.tcl flow/tile/layers.tcl flow/tile/report.tcl flow/common/corners.tcl flow/common/design.tcl constraints/bf_tile.flow.sdc constraints/bf_tile.common.sdc
+$(TILE_DIR)/eco/bf_tile.def: $(TILE_DIR)/route/bf_tile.def flow/tile/eco.tcl flow/tile/layers.tcl flow/tile/report.tcl flow/common/corners.tcl tools/layout_hooks.tcl flow/common/design.tcl constraints/bf_tile.flow.sdc constraints/bf_tile.common.sdc
 	rm -rf $(@D) && mkdir -p $(@D)
 	IN=$(TILE_DIR)/route/bf_tile.odb SPEF=$(TILE_DIR)/route/bf_tile.spef OUT=$(@D) \
 	  $(PNR) -log $(@D)/eco.log flow/tile/eco.tcl > /dev/null
@@ -102,7 +102,7 @@ GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 final-tile: $(TILE_DIR)/final/bf_tile.gds $(TILE_DIR)/final/bf_tile.v
 
-$(TILE_DIR)/final/bf_tile.def: $(TILE_DIR)/eco/bf_tile.def flow/tile/final.tcl flow/tile/layers.tcl flow/tile/report.tcl flow/common/corners.tcl flow/common/design.tcl constraints/bf_tile.flow.sdc constraints/bf_tile.common.sdc
+$(TILE_DIR)/final/bf_tile.def: $(TILE_DIR)/eco/bf_tile.def flow/tile/final.tcl flow/tile/layers.tcl flow/tile/report.tcl flow/common/corners.tcl tools/layout_hooks.tcl flow/common/design.tcl constraints/bf_tile.flow.sdc constraints/bf_tile.common.sdc
 	rm -rf $(@D) && mkdir -p $(@D)
 	IN=$(TILE_DIR)/eco/bf_tile.odb OUT=$(@D) $(PNR) -log $(@D)/final.log flow/tile/final.tcl > /dev/null
 	cat $(@D)/summary.rpt
@@ -115,24 +115,6 @@ $(TILE_DIR)/final/bf_tile.gds: $(TILE_DIR)/final/bf_tile.def flow/common/stream_
 	  || (cat $(@D)/gds.log; rm -f $@; exit 1)
 	tail -1 $(@D)/gds.log
 
-# EQUIVALENCE
-# The final netlist against the RTL, in functional mode: scan_en is held low and the scan
-# outputs, which the RTL ties low, are left out.
-TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/bf_tile.json"))["files"]))')
-
-eqcheck-tile: $(TILE_DIR)/eqcheck/passed
-
-$(TILE_DIR)/eqcheck/passed: $(TILE_DIR)/final/bf_tile.v $(TILE_RTL) $(EQUIV_TILE_FILES) $(LIB_STAMP)
-	$(EQUIV_TILE) $(@D) $< $(TILE_DIR)/synth/stages $(TILE_RTL)
-	touch $@
-
-# The proof must fail on a netlist with one AND gate turned into an OR.
-eqcheck-tile-fault: $(TILE_DIR)/final/bf_tile.v $(TILE_RTL) $(EQUIV_TILE_FILES) $(LIB_STAMP)
-	mkdir -p $(TILE_DIR)/eqcheck_fault
-	sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $< > $(TILE_DIR)/eqcheck_fault/bf_tile.v
-	status=0; $(EQUIV_TILE) $(TILE_DIR)/eqcheck_fault/run $(TILE_DIR)/eqcheck_fault/bf_tile.v $(TILE_DIR)/synth/stages $(TILE_RTL) || status=$$?; \
-	if [ $$status -ne 1 ]; then echo "eqcheck-tile-fault: exit $$status, not a proven difference"; exit 1; fi
-
 # VIEWS
 # Abstract and timing views of the routed tile, one corner a session. The view constraints are
 # the functional ones without port drivers.
@@ -142,7 +124,7 @@ $(TILE_DIR)/views/bf_tile.sdc: constraints/bf_tile.func.sdc constraints/bf_tile.
 	mkdir -p $(@D)
 	sed -e '/^source constraints\/bf_tile.common.sdc/{r constraints/bf_tile.common.sdc' -e 'd}' $< | grep -v '^set_driving_cell' > $@
 
-$(TILE_DIR)/views/bf_tile.%.lib: $(TILE_DIR)/final/bf_tile.def $(TILE_DIR)/views/bf_tile.sdc flow/tile/views.tcl flow/common/setup.tcl
+$(TILE_DIR)/views/bf_tile.%.lib: $(TILE_DIR)/final/bf_tile.def $(TILE_DIR)/views/bf_tile.sdc flow/tile/views.tcl flow/common/setup.tcl tools/layout_hooks.tcl
 	CORNER=$* IN=$(TILE_DIR)/final/bf_tile.odb SPEF=$(TILE_DIR)/final/bf_tile.spef VIEW_SDC=$(TILE_DIR)/views/bf_tile.sdc OUT=$(@D) \
 	  $(PNR) -log $(@D)/views.$*.log flow/tile/views.tcl > /dev/null
 

@@ -5,7 +5,7 @@
 TOP_DIR ?= $(BUILD)/essence_bf
 TILE_DIR ?= $(BUILD)/bf_tile
 TOP_NETLIST ?= $(TOP_DIR)/synth/essence_bf.v
-TOP_TILE_LEF ?= $(TILE_DIR)/views/bf_tile.lef
+TOP_TILE_LEF ?= $(TOP_DIR)/views/bf_tile.lef
 TOP_TILE_LIB ?= $(TILE_DIR)/views/bf_tile.ss.lib
 TOP_SDC := constraints/essence_bf.flow.sdc constraints/essence_bf.common.sdc
 TOP_PICTURE := doc/images/essence_bf_placed.png
@@ -13,9 +13,19 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 
 TOP_MACROS = TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB)
-TOP_COMMON = flow/top/settings.tcl flow/top/helpers.tcl flow/common/setup.tcl flow/common/cells.tcl flow/common/design.tcl
+TOP_COMMON = flow/top/settings.tcl flow/top/helpers.tcl flow/common/setup.tcl tools/layout_hooks.tcl flow/common/cells.tcl flow/common/design.tcl
 
-.PHONY: floorplan-top place-top picture-top check-floorplan check-floorplan-fault
+# TILE ABSTRACT
+# The tile's abstract obstructs every layer a few nanometres past its outline, where only its
+# supply straps run, and so shuts the pins on its north and south edges. The top reads a copy whose
+# obstructions are clipped to the outline, with the straps' ends added from the tile's GDS.
+$(TOP_TILE_LEF): $(TILE_DIR)/views/bf_tile.lef $(TILE_DIR)/final/bf_tile.gds flow/top/tile_abstract.py
+	mkdir -p $(@D)
+	$(or $(PYTHON_EXE),python3) flow/top/tile_abstract.py --lef $< --gds $(TILE_DIR)/final/bf_tile.gds \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --cell bf_tile --out $@
+
+.PHONY: floorplan-top place-top scan-top cts-top route-top eco-top final-top picture-top picture-routed-top \
+  check-floorplan check-floorplan-fault
 
 # FLOORPLAN
 floorplan-top: $(TOP_DIR)/floorplan/essence_bf.odb
@@ -34,6 +44,75 @@ $(TOP_DIR)/place/essence_bf.def: $(TOP_DIR)/floorplan/essence_bf.odb flow/top/pl
 	IN=$< OUT=$(@D) $(TOP_MACROS) $(PNR) -log $(@D)/place.log flow/top/place.tcl > /dev/null
 	cat $(@D)/summary.rpt
 
+# SCAN
+# Chains through the top's flops and both tiles of a column, stitched on the placed top.
+TILE_SCAN_REPORT ?= $(TILE_DIR)/place/scan_chains.rpt
+TOP_STAGE_COMMON = $(TOP_COMMON) flow/top/stages.tcl
+
+scan-top: $(TOP_DIR)/scan/essence_bf.def
+
+$(TOP_DIR)/scan/essence_bf.def: $(TOP_DIR)/place/essence_bf.def flow/top/scan.tcl flow/common/scan_stitch.tcl \
+    $(TILE_SCAN_REPORT) $(TOP_SDC) $(TOP_STAGE_COMMON) flow/top/report.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	IN=$(TOP_DIR)/place/essence_bf.odb OUT=$(@D) TILE_SCAN_REPORT=$(TILE_SCAN_REPORT) $(TOP_MACROS) \
+	  $(PNR) -log $(@D)/scan.log flow/top/scan.tcl > /dev/null
+	cat $(@D)/scan_chains.rpt $(@D)/summary.rpt
+
+# CLOCK TREE
+TOP_CORNER_MACROS = $(TOP_MACROS) TILE_LIB_FF=$(TILE_DIR)/views/bf_tile.ff.lib
+TOP_LATE_COMMON = $(TOP_STAGE_COMMON) flow/common/corners.tcl tools/layout_hooks.tcl flow/top/report.tcl $(TILE_DIR)/views/bf_tile.ff.lib
+
+cts-top: $(TOP_DIR)/cts/essence_bf.def
+
+$(TOP_DIR)/cts/essence_bf.def: $(TOP_DIR)/scan/essence_bf.def flow/top/cts.tcl $(TOP_SDC) $(TOP_LATE_COMMON)
+	rm -rf $(@D) && mkdir -p $(@D)
+	IN=$(TOP_DIR)/scan/essence_bf.odb OUT=$(@D) $(TOP_CORNER_MACROS) $(PNR) -log $(@D)/cts.log flow/top/cts.tcl > /dev/null
+	cat $(@D)/clock_levels.rpt $(@D)/summary.rpt
+
+# ROUTING
+route-top: $(TOP_DIR)/route/essence_bf.def
+
+$(TOP_DIR)/route/essence_bf.def: $(TOP_DIR)/cts/essence_bf.def flow/top/route.tcl $(TOP_SDC) $(TOP_LATE_COMMON)
+	rm -rf $(@D) && mkdir -p $(@D)
+	IN=$(TOP_DIR)/cts/essence_bf.odb OUT=$(@D) $(TOP_CORNER_MACROS) $(PNR) -log $(@D)/route.log flow/top/route.tcl > /dev/null
+	grep -A14 'Final congestion report' $(@D)/route.log | tail -n +2
+	cat $(@D)/global/summary.rpt $(@D)/summary.rpt
+
+# ECO
+# Repairs what the routed top still misses on extracted wires, and routes the change and the
+# last router violations again.
+eco-top: $(TOP_DIR)/eco/essence_bf.def
+
+$(TOP_DIR)/eco/essence_bf.def: $(TOP_DIR)/route/essence_bf.def flow/top/eco.tcl $(TOP_SDC) $(TOP_LATE_COMMON)
+	rm -rf $(@D) && mkdir -p $(@D)
+	IN=$(TOP_DIR)/route/essence_bf.odb SPEF=$(TOP_DIR)/route/essence_bf.spef OUT=$(@D) $(TOP_CORNER_MACROS) \
+	  $(PNR) -log $(@D)/eco.log flow/top/eco.tcl > /dev/null
+	cat $(@D)/before/summary.rpt $(@D)/summary.rpt
+
+# FINAL
+# Fill, the final database, netlist and parasitics, and the GDS: the kit's cells, the tile's own
+# GDS, and the SRAM as a black box, since the kit has no layout of it.
+TOP_GDS_LEFS = $(TILE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_TILE_LEF)
+TOP_GDS_CELLS = $(TILE_CELL_GDS) $(TILE_DIR)/final/bf_tile.gds
+
+final-top: $(TOP_DIR)/final/essence_bf.gds $(TOP_DIR)/final/essence_bf.v
+
+$(TOP_DIR)/final/essence_bf.def: $(TOP_DIR)/eco/essence_bf.def flow/top/final.tcl $(TOP_SDC) $(TOP_LATE_COMMON)
+	rm -rf $(@D) && mkdir -p $(@D)
+	IN=$(TOP_DIR)/eco/essence_bf.odb OUT=$(@D) $(TOP_CORNER_MACROS) $(PNR) -log $(@D)/final.log flow/top/final.tcl > /dev/null
+	cat $(@D)/clock_levels.rpt $(@D)/summary.rpt
+
+$(TOP_DIR)/final/essence_bf.v: $(TOP_DIR)/final/essence_bf.def
+
+$(TOP_DIR)/final/essence_bf.gds: $(TOP_DIR)/final/essence_bf.def $(TILE_DIR)/final/bf_tile.gds flow/common/stream_gds.py flow/top/black_box_gds.py
+	$(GDS_PYTHON) flow/common/stream_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TOP_GDS_LEFS)) $(addprefix --gds ,$(TOP_GDS_CELLS)) --black-box fakeram_256x128 --out $(@D)/streamed.gds > $(@D)/gds.log 2>&1 \
+	  || (cat $(@D)/gds.log; exit 1)
+	$(GDS_PYTHON) flow/top/black_box_gds.py --gds $(@D)/streamed.gds --cell fakeram_256x128 --out $@ >> $(@D)/gds.log 2>&1 \
+	  || (cat $(@D)/gds.log; rm -f $@; exit 1)
+	rm -f $(@D)/streamed.gds
+	tail -2 $(@D)/gds.log
+
 # PICTURE
 # Drawn from the placed DEF, as OpenROAD can't read the router's database. Standard cells show only at about
 # 0.1 um a pixel, so the picture is drawn at that scale and then reduced.
@@ -47,6 +126,18 @@ $(TOP_PICTURE): $(TOP_DIR)/place/essence_bf.def flow/top/image.tcl
 	IMAGE_DEF=$< IMAGE=$(TOP_DIR)/place/essence_bf_full.png $(TOP_MACROS) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/top/image.tcl > $(TOP_DIR)/place/image.log 2>&1
 	$(IMAGEMAGICK) $(TOP_DIR)/place/essence_bf_full.png -resize $(TOP_PICTURE_WIDTH)x -strip $@
+
+# ROUTED PICTURE
+# The same view of the final top, with its wires.
+TOP_ROUTED_PICTURE := doc/images/essence_bf_routed.png
+
+picture-routed-top: $(TOP_ROUTED_PICTURE)
+
+$(TOP_ROUTED_PICTURE): $(TOP_DIR)/final/essence_bf.def flow/top/image_routed.tcl flow/top/image.tcl
+	mkdir -p $(@D)
+	IMAGE_DEF=$< IMAGE=$(TOP_DIR)/final/essence_bf_full.png $(TOP_MACROS) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/top/image_routed.tcl > $(TOP_DIR)/final/image.log 2>&1
+	$(IMAGEMAGICK) $(TOP_DIR)/final/essence_bf_full.png -resize $(TOP_PICTURE_WIDTH)x -strip -colors 128 $@
 
 # FLOORPLAN CHECK
 TOP_CHECK = $(PYTHON) scripts/check_floorplan.py --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -39,6 +39,6 @@ Lines from the report::
      - 10.46 mW
      - 10.33 mW
 
-The rtl check rests on random cycles for 416 of its 10,935 compare points, all inside the real products of the multipliers, which synthesis restructures; eqcheck proves the same netlist equal to the RTL (``make eqcheck-tile``). The mutant check passed with three survivors, in the shadow registers' byte-hold path, the apply path of the tracking registers and bit 3 of the lane's column select; the first has since a test that catches it (tracking run, every byte strobe).
+The rtl check rests on random cycles for 416 of its 10,935 compare points, all inside the real products of the multipliers, which synthesis restructures; the equivalence proof shows the same netlist equal to the RTL (``make equiv-tile``). The mutant check passed with three survivors, in the shadow registers' byte-hold path, the apply path of the tracking registers and bit 3 of the lane's column select; the first has since a test that catches it (tracking run, every byte strobe).
 
 The figures were recorded in runs/signoff.csv by this run.

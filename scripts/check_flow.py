@@ -17,7 +17,11 @@ def pending_keys(path):
 
 
 def read_summary(path):
-    text = path.read_text()
+    """Worst slacks of each corner line. A top summary also has lines labelled 'flow', timed with
+    scan_en and test_mode free at the functional clock, which no mode of the design does: those
+    only show the scan enable's tree, and shift mode times it at sign-off, so they are left out."""
+    lines = [line for line in path.read_text().splitlines() if not line.startswith("flow ")]
+    text = "\n".join(lines)
     slacks = {"setup": [], "hold": []}
     for kind in slacks:
         for value in re.findall(rf"{kind} wns\s+(-?\d+(?:\.\d+)?) ps", text):

@@ -1,9 +1,12 @@
 include = "signoff/essence_bf.limits.toml"
 design = "designs/essence_bf.json"
+# Eight tiles and six SRAMs around 28,000 own cells: every tool gets three times its time.
+patience = 3
 
 [files]
 synth = "build/essence_bf/synth/essence_bf.v"
-def = "build/essence_bf/place/essence_bf.def"
+def = "build/essence_bf/final/essence_bf.def"
+gds = "build/essence_bf/final/essence_bf.gds"
 
 [[mode]]
 name = "func"
@@ -18,7 +21,8 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "bf_tile"
-lef = "build/bf_tile/views/bf_tile.lef"
+# The top's copy of the abstract, with the obstructions held to the tile's outline (flow/top.mk).
+lef = "build/essence_bf/views/bf_tile.lef"
 lib = { slow = "build/bf_tile/views/bf_tile.ss.lib", typical = "build/bf_tile/views/bf_tile.tt.lib", fast = "build/bf_tile/views/bf_tile.ff.lib" }
 gds = "build/bf_tile/final/bf_tile.gds"
 

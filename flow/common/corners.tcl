@@ -20,3 +20,4 @@ foreach corner $corners {
 }
 
 source flow/common/cells.tcl
+source tools/layout_hooks.tcl

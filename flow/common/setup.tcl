@@ -17,3 +17,4 @@ foreach vt {RVT LVT SLVT} {
 }
 
 source flow/common/cells.tcl
+source tools/layout_hooks.tcl

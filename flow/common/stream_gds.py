@@ -1,4 +1,5 @@
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -10,6 +11,7 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file (.lyt)")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first")
     parser.add_argument("--gds", action="append", required=True, help="cell layouts")
+    parser.add_argument("--black-box", action="append", default=[], help="a macro with no layout of its own")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -17,10 +19,10 @@ def main():
     technology.load(args.tech)
     options = technology.load_layout_options
     config = options.lefdef_config
-    # LEF paths are given in full: the technology's own are relative to the DEF's folder.
+    # The reader takes relative paths from the DEF's folder, so every path is made absolute.
     config.read_lef_with_def = False
-    config.lef_files = args.lef
-    config.macro_layout_files = args.gds
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
+    config.macro_layout_files = [os.path.abspath(path) for path in args.gds]
     config.macro_resolution_mode = 0
     options.lefdef_config = config
 
@@ -35,7 +37,7 @@ def main():
     empty = sorted(
         layout.cell(index).name
         for index in top.called_cells()
-        if layout.cell(index).is_empty()
+        if layout.cell(index).is_empty() and layout.cell(index).name not in args.black_box
     )
     if empty:
         sys.exit(f"stream_gds: {len(empty)} cells have no layout: {', '.join(empty[:10])}")

@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_timing -few_cells -skip_cell_moves -skip_placing_again -setup_margin 0 -hold_margin 8 -hold_missed_only
+repair_timing_in_place -fewest_cells -unplaced -setup_margin 0 -hold_margin 8 -missed_only
 
 set held {}
 foreach inst [$block getInsts] {

@@ -65,9 +65,9 @@ dict for {column cells} $adders {
 # Height: two strips, two tile rows and the mid channel. Width: the west column, four tile columns with gaps, and
 # three SRAMs each behind its pin gap. The core margin is whole rows and sites, so rows stay on the M2 tracks.
 # Every tile stands on whole rows and sites with its M5 pins on the top's tracks, so the tile pitch is a multiple of
-# 0.432 um. The south row's M4 pins are on tracks too. The mirrored north row's M4 pins would need a mid channel of
-# a multiple of eight rows (8.64 um left too few tracks for the partial sums, 10.8 um is over the limit); they stand
-# a few nanometres off the tracks and are reached from M5.
+# 0.432 um. The south row's M4 pins are on tracks too, and so are the mirrored north row's, for a mid channel whose
+# row count puts them there (mirroring turns the pins' offset from the tracks round). The router finds no access to
+# M4 pins that stand off the tracks, so the floorplan stops if they do.
 set margin_x [expr {[ceil_div [um $core_margin_um] $site_width] * $site_width}]
 set margin_y [expr {[ceil_div [um $core_margin_um] $row_height] * $row_height}]
 set tracks [platform_tracks $platform/openRoad/make_tracks.tcl]
@@ -79,6 +79,9 @@ set north_offset [lmap rule [pin_track_rules $tile_master_object MX y $tracks] {
   lassign $rule pitch residue
   expr {min(($north_y - $residue) % $pitch, $pitch - ($north_y - $residue) % $pitch)}
 }]
+if {[tcl::mathop::+ {*}$north_offset] != 0} {
+  error "the north row's M4 pins stand [join [lmap value $north_offset {expr {round([micron $value] * 1000)}}] {, }] nm off the tracks with a mid channel of $mid_channel_rows rows"
+}
 set core_height [expr {$north_y + ($tile_rows + $strip_rows) * $row_height - $margin_y}]
 set channel_bottom [expr {$south_y + $tile_height}]
 set channel_top $north_y

@@ -30,7 +30,9 @@ add_pdn_stripe -grid top -layer M9 -width [dict get $m9_strap width] -spacing [d
   -pitch [dict get $m9_strap pitch] -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# The M8 pair over the mid channel would take a full strap's height of M6 at every M5 strap with
+# vias of twenty rows, and the channel's partial sums need those M6 tracks: four rows leave them free.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # TILES

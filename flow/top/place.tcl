@@ -7,6 +7,8 @@ read_macro_libraries
 read_db $::env(IN)
 source flow/common/design.tcl
 read_sdc constraints/essence_bf.flow.sdc
+# Buffers against crosstalk, 7,600 of them on global routes, overflowed the mid channel.
+skip_crosstalk_repair
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT
@@ -33,15 +35,15 @@ detailed_placement
 set test_controls [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_controls
 estimate_parasitics -placement
-set_effort high
+optimization_effort high
 repair_timing -setup
-set_effort normal
+optimization_effort normal
 unset_case_analysis $test_controls
 repair_timing -setup
 set_case_analysis 0 $test_controls
-set_effort high
+optimization_effort high
 repair_timing -setup
-set_effort normal
+optimization_effort normal
 adopt_into_fences
 
 # DETAILED PLACEMENT
@@ -56,7 +58,7 @@ estimate_parasitics -placement
 set func_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set func_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 > $::env(OUT)/setup_func.rpt
-report_failing_paths -format tsv -slack_max 50 -file $::env(OUT)/critical_func.tsv
+write_failing_paths $::env(OUT)/critical_func.tsv 50
 unset_case_analysis $test_controls
 source flow/common/reports.tcl
 

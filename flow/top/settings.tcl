@@ -21,14 +21,14 @@ set control_logic {u_control_pipe.*}
 set utilization_target 0.66
 set core_margin_um 1.0
 set strip_rows 4            ;# the row along the tiles is kept out; row cutting drops stacks of two rows or fewer
-set mid_channel_rows 37     ;# the partial sums overflowed global routing at 32 rows
+set mid_channel_rows 36     ;# puts the north row's M4 pins on tracks; the partial sums overflowed at 32 rows
 set max_channel_um 10.0
-set west_column_um 1.9      ;# its vertical wires: register bus and read replies of both tile rows
+set west_column_um 3.0      ;# its vertical wires (register bus, read replies of both tile rows, AXI4-Lite); 2 um overflowed routing
 set tile_gap_um 1.0         ;# least gap; the pitch rounds up to put the tile pins on tracks
 set sram_pin_gap_um 1.5
 set row_min_width_um 1.5    ;# drops the pieces between tiles, keeps those of the west column
 set macro_row_halo_um 0.108
-set fence_density 0.75
+set fence_density 0.65      ;# at 0.75 the band beside the north SRAMs left 12,800 router violations
 set lane_min_rows 2
 set cell_growth 1.12
 

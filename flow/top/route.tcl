@@ -1,0 +1,67 @@
+set_thread_count $::env(THREADS)
+source flow/common/corners.tcl
+source flow/top/settings.tcl
+source flow/top/helpers.tcl
+source flow/top/stages.tcl
+read_macro_corner_libraries
+
+read_db $::env(IN)
+source flow/common/design.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The constraints take their reference register from the timed tree, so its wires come first.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/essence_bf.flow.sdc
+set_propagated_clock [all_clocks]
+set test_controls [get_ports {scan_en test_mode}]
+
+# GLOBAL ROUTE
+# A tenth of each layer's tracks is held back for the detailed router. Over the tiles only M7 is
+# free, and it runs north to south. The route may end with overflow in a few crowded gcells, which
+# the detailed router clears; the congestion report lists them.
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -allow_congestion -congestion_report_file $::env(OUT)/congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+# Slew and load limits keep a fifth in hand, as the extracted wires of long nets came out slower
+# than their global routes. As behind the clock tree, the test controls are held at 0 for timing.
+# Only cells of failing paths change and no cell moves for timing: a repair that resizes the
+# whole die leaves global routing too much to redo. Cells that kept their master are locked
+# while the new and resized ones are legalized, and the whole die is routed again.
+estimate_parasitics -global_routing
+set report_dir $::env(OUT)/global_before
+source flow/top/report.tcl
+set masters [master_snapshot]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 $test_controls
+repair_timing_in_place -setup -setup_margin 20 -fewest_cells
+repair_timing_in_place -hold -hold_margin 8
+unset_case_analysis $test_controls
+legalize_changed $masters
+global_route -allow_congestion -congestion_report_file $::env(OUT)/congestion_repair.rpt -verbose
+estimate_parasitics -global_routing
+set report_dir $::env(OUT)/global
+source flow/top/report.tcl
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(OUT)/drc.rpt -verbose 1
+
+# The database is written before extraction, which drops the router's patches.
+write_db $::env(OUT)/essence_bf.odb
+write_def $::env(OUT)/essence_bf.def
+
+# TIMING ON EXTRACTED WIRES
+# The extractor refuses a layout with shorts. The stage then ends with its database, no parasitics
+# and a summary that says so, so that the flow check reports the stage as failed, not as timed.
+set report_dir $::env(OUT)
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  set summary [open $::env(OUT)/summary.rpt w]
+  puts $summary "extraction failed: $message"
+  puts $summary "no timing on extracted wires"
+  close $summary
+} else {
+  write_spef $::env(OUT)/essence_bf.spef
+  read_spef $::env(OUT)/essence_bf.spef
+  source flow/top/report.tcl
+}
