@@ -35,3 +35,10 @@ proc repair_timing_in_place {args} {
   }
   repair_timing -skip_cell_moves {*}$options
 }
+
+# PRICE OF SPEED
+# How much area 1 % of the period is worth to the repairs; the default stops them early where the
+# core has room.
+proc area_per_period {percent} {
+  set_opt_config -area_per_period $percent
+}
