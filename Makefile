@@ -11,6 +11,7 @@ include scripts/reports.mk
 include tools/reports.mk
 include tools/scan.mk
 include tools/equiv.mk
+include flow/handoff.mk
 
 .PHONY: all model clean
 
@@ -44,7 +45,7 @@ signoff-function-top:
 signoff-early-tile: $(TILE_DIR)/place/bf_tile.def
 	signoff run signoff/bf_tile.toml --early $< -j $(THREADS) --out $(BUILD)/signoff/early_bf_tile
 
-signoff-early-top: $(TOP_DIR)/place/essence_bf.def
+signoff-early-top: $(TOP_DIR)/place/essence_bf.def $(foreach corner,ss ff tt,$(TILE_DIR)/views/bf_tile.$(corner).lib)
 	signoff run signoff/essence_bf.toml --early $< -j $(THREADS) --out $(BUILD)/signoff/early_essence_bf
 
 # FLOW RESULTS
@@ -64,6 +65,22 @@ check-flow-top: $(TOP_DIR)/$(TOP_FLOW_STAGE)/essence_bf.def
 check-flow-fault:
 	! python3 scripts/check_flow.py --level bf_tile --summary tests/cases/check_flow/negative_setup.rpt \
 	  --drc tests/cases/check_flow/one_short.drc --pending /dev/null
+
+# SIGN-OFF OF EVERY LEVEL
+# From an empty build folder to GDS at both levels, the sign-off of the tile and then of the top,
+# the hand-off views and the project's own measurements. Every step runs, and the target fails at
+# the end if one failed. It stays outside CI.
+.PHONY: signoff signoff-top
+SIGNOFF_STEPS = signoff-tile signoff-top equiv-tile equiv-top handoff reports scan-shift-tile scan-shift-top check-floorplan
+
+signoff-top: $(TOP_DIR)/final/essence_bf.gds $(TOP_DIR)/final/essence_bf.v
+	signoff run signoff/essence_bf.toml --out $(BUILD)/signoff/essence_bf -j $(THREADS)
+
+signoff:
+	rm -rf $(BUILD)/*
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

@@ -145,8 +145,8 @@ TOP_CHECK = $(PYTHON) scripts/check_floorplan.py --lef $(PLATFORM_DIR)/lef/asap7
   --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --tile-lef $(TOP_TILE_LEF) \
   --tile-def $(TILE_DIR)/final/bf_tile.def --settings flow/top/settings.tcl --tile-layers flow/tile/layers.tcl
 
-check-floorplan: $(TOP_DIR)/place/essence_bf.def $(TILE_DIR)/final/bf_tile.def
-	$(TOP_CHECK) --def $(TOP_DIR)/place/essence_bf.def
+check-floorplan: $(TOP_DIR)/place/essence_bf.def $(TOP_DIR)/final/essence_bf.def $(TILE_DIR)/final/bf_tile.def
+	$(TOP_CHECK) --def $(TOP_DIR)/place/essence_bf.def --final-def $(TOP_DIR)/final/essence_bf.def
 
 # The check must fail on a placed top whose north tile of column 0 is turned to R0, and on one whose tile of
 # column 1 stands a site east of its place, off the M5 tracks.

@@ -272,7 +272,7 @@ class Report:
             self.failed += 1
 
 
-def check_top(report, design, library, settings):
+def check_top(report, design, library, settings, final_def=None):
     components = design["components"]
     tiles = {index_of(name): component for name, component in components.items() if component["master"] == TILE_MASTER}
     srams = {name: component for name, component in components.items() if component["master"] == SRAM_MASTER}
@@ -284,10 +284,12 @@ def check_top(report, design, library, settings):
         return ASPECT[0] <= ratio <= ASPECT[1], f"{width:.3f} x {height:.3f} um, {ratio:.2f}:1 (long edges north and south)"
     report.item("die shape", die_shape)
 
+    # The target holds for the finished top, with its clock tree and repairs, where one is given.
     def top_utilization():
-        percent, cells, free = utilization(design, library)
+        measured, stage = (read_def(final_def), "final") if final_def else (design, "placed")
+        percent, cells, free = utilization(measured, library)
         return (abs(percent - TOP_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                f"{percent:.1f}% ({cells:.0f} of {free:.0f} um2 free; target {TOP_UTILIZATION:.0f} +-{UTILIZATION_TOLERANCE:.0f})")
+                f"{percent:.1f}% {stage} ({cells:.0f} of {free:.0f} um2 free; target {TOP_UTILIZATION:.0f} +-{UTILIZATION_TOLERANCE:.0f})")
     report.item("top utilization", top_utilization)
 
     for index in range(8):
@@ -528,6 +530,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed top DEF")
     parser.add_argument("--lef", action="append", default=[], help="technology, cell and SRAM LEF, in that order")
     parser.add_argument("--tile-lef", required=True)
+    parser.add_argument("--final-def", help="final top DEF, for utilization")
     parser.add_argument("--tile-def", required=True, help="placed tile DEF")
     parser.add_argument("--settings", required=True, help="the top flow's settings")
     parser.add_argument("--tile-layers", required=True, help="the tile flow's routing layer settings")
@@ -545,7 +548,7 @@ def main():
         report.item("inputs", lambda: (False, f"not read: {error}"))
         return 1
 
-    check_top(report, design, library, args.settings)
+    check_top(report, design, library, args.settings, args.final_def)
     check_tile(report, library, args.tile_def, args.tile_layers)
     print(f"{'FAIL' if report.failed else 'PASS'}: {report.failed} item(s) failed")
     return 1 if report.failed else 0

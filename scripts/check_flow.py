@@ -43,7 +43,7 @@ def main():
 
     def item(key, passed, text):
         nonlocal failed
-        full = f"{args.level}:flow:{key}"
+        full = f"{args.level}.flow.{key}"
         if passed:
             verdict = "PASS"
         elif full in listed:

@@ -27,10 +27,15 @@ lib = { slow = "build/bf_tile/views/bf_tile.ss.lib", typical = "build/bf_tile/vi
 gds = "build/bf_tile/final/bf_tile.gds"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in the layout; the RTL ties the scan outputs low"
+reason = "scan chains are stitched in the layout through the top's flops and the tiles, where the RTL ties the scan outputs and the tiles' scan inputs low; with scan_en low a tile reads no scan input, as its own sign-off compares it"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "registers are 32-bit words on word addresses, so the byte address bits are not decoded, and every access is served whatever its protection type"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -60,3 +65,13 @@ name = "s_axi_*"
 modes = ["shift"]
 input_ns = [0.0, 0.710]
 output_ns = [0.0, 0.710]
+
+# The scan ports take the budgets of the sample input and the ring output in both modes, as the
+# constraints give them.
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.285]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.320]

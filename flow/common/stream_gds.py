@@ -44,6 +44,8 @@ def main():
 
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    # No time stamps, so that the same layout gives the same file.
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(args.out, save)
     print(f"stream_gds: {args.out}, top cell {top.name}, {len(top.called_cells())} cells")

@@ -27,6 +27,8 @@ def main():
         sys.exit(f"black_box_gds: expected one top cell, found {[cell.name for cell in top]}")
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    # No time stamps, so that the same layout gives the same file.
+    save.gds2_write_timestamps = False
     save.select_cell(top[0].cell_index())
     layout.write(args.out, save)
 

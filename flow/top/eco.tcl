@@ -10,27 +10,6 @@ source flow/common/design.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set test_controls [get_ports {scan_en test_mode}]
 
-# Signal nets named at the markers of a router report.
-proc violation_nets {path} {
-  set block [ord::get_db_block]
-  set nets [dict create]
-  if {![file exists $path]} {
-    return {}
-  }
-  set file [open $path]
-  foreach line [split [read $file] "\n"] {
-    if {![regexp {^\s*srcs:} $line]} continue
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets $name $net
-      }
-    }
-  }
-  close $file
-  return [dict values $nets]
-}
-
 # TIMING OF THE ROUTED TOP
 # The routed wires are timed from the route stage's extraction; extracting in this session would
 # drop the router's patches from the database. The constraints take their reference register
@@ -44,14 +23,16 @@ set report_dir $::env(OUT)/before
 source flow/top/report.tcl
 
 # REPAIR
-# Slew and load limits first, on the routed wires. Then only cells of failing paths change, and
-# no cell moves for timing, with the test controls held at 0.
+# Slew and load limits first, on the routed wires. Then setup and hold, with no cell moved for
+# timing and the test controls held at 0; setup aims 10 ps over, for what rerouting takes back.
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -start_incremental
 set before [layout_snapshot]
 repair_design
+# The top keeps a third of its rows free, so the setup repair may spend area to close the last misses.
+area_per_period 10
 set_case_analysis 0 $test_controls
-repair_timing_in_place -setup -fewest_cells -unplaced -setup_margin 0
+repair_timing_in_place -setup -unplaced -setup_margin 10
 repair_timing_in_place -hold -unplaced -hold_margin 8 -missed_only
 unset_case_analysis $test_controls
 legalize_changed [snapshot_masters $before]
@@ -71,22 +52,7 @@ global_route -end_incremental -congestion_report_file $::env(OUT)/congestion.rpt
 detailed_route -output_drc $::env(OUT)/drc_repair.rpt -verbose 1
 
 # LAST ROUTER VIOLATIONS
-# The nets named at each marker that is left lose their wires and are routed again, a few rounds
-# at most.
-for {set round 1} {$round <= 3} {incr round} {
-  set nets [violation_nets $::env(OUT)/drc_[expr {$round == 1 ? "repair" : "round[expr {$round - 1}]"}].rpt]
-  if {[llength $nets] == 0} break
-  puts "eco: round $round reroutes [llength $nets] nets"
-  global_route -start_incremental
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(OUT)/drc_round$round.rpt -verbose 1
-}
+reroute_violations $::env(OUT)/drc_repair.rpt $::env(OUT)/drc_round
 
 write_db $::env(OUT)/essence_bf.odb
 write_def $::env(OUT)/essence_bf.def

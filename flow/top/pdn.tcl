@@ -17,6 +17,13 @@ set m5_pair [expr {2 * [dict get $m5_strap width] + [dict get $m5_strap spacing]
 set m5_offset [expr {[micron $west_width] / 2 - $m5_pair / 2}]
 set m8_pair [expr {2 * [dict get $m8_strap width] + [dict get $m8_strap spacing]}]
 set m8_offset [expr {fmod([micron [expr {($channel_bottom + $channel_top) / 2 - [$core yMin]}]] - $m8_pair / 2, [dict get $m8_strap pitch])}]
+# The lowest strap may not reach over the south strip, where its vias down to M5 would block the
+# tiles' south pins: the mesh moves up until that strap clears the tile row by 0.2 um. Offsets are
+# those of a strap's centre line.
+set south_clearance [expr {[micron [expr {$south_y - [$core yMin]}]] + [dict get $m8_strap width] / 2 + 0.2}]
+if {$m8_offset < $south_clearance} {
+  set m8_offset $south_clearance
+}
 set m9_offset [expr {[dict get $m9_strap pitch] / 4}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
@@ -49,7 +56,9 @@ define_pdn_grid -name srams -macro -cells $sram_master -grid_over_boundary -volt
 add_pdn_stripe -grid srams -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
   -pitch [dict get $m5_strap pitch] -offset [dict get $m5_strap spacing]
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078
+# Four rows of cuts here too: a stack of twenty leaves an M6 pad 1.6 um high, over the deck's
+# largest M6 width of 0.64 um.
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 pdngen
 check_power_grid -net VDD

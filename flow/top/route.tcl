@@ -47,6 +47,9 @@ source flow/top/report.tcl
 # DETAILED ROUTE
 detailed_route -output_drc $::env(OUT)/drc.rpt -verbose 1
 
+# LAST ROUTER VIOLATIONS
+reroute_violations $::env(OUT)/drc.rpt $::env(OUT)/drc_round
+
 # The database is written before extraction, which drops the router's patches.
 write_db $::env(OUT)/essence_bf.odb
 write_def $::env(OUT)/essence_bf.def

@@ -87,6 +87,29 @@ check_chains $chains $scan_inputs $scan_outputs
 set removed [repair_buffers]
 remove_buffers {*}$removed
 puts "scan: [llength $removed] repair buffers removed"
+
+# CHAIN OUTPUTS
+# A chain that ends on a tile's pin would drive its scan output straight from the tile, so every
+# scan output gets a buffer of its own beside its pin, as the other ports have. The buffer and its
+# net to the pin stay; the long wire from the tile is buffered by the repair below.
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+foreach port $scan_outputs {
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
+  insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx4_ASAP7_75t_R \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name scan_output_buffer_$index -net_name scan_output_$index
+  set net [$port getNet]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
+  incr index
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -500,3 +500,44 @@ proc touched_nets {snapshot} {
   }
   return [dict values $nets]
 }
+
+# Signal nets named at the markers of a router report.
+proc violation_nets {path} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  if {![file exists $path]} {
+    return {}
+  }
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets $name $net
+      }
+    }
+  }
+  close $file
+  return [dict values $nets]
+}
+
+# The nets named at each marker that is left lose their wires and are routed again, three rounds at
+# most, each writing its own report.
+proc reroute_violations {report prefix} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set nets [violation_nets $report]
+    if {[llength $nets] == 0} break
+    puts "reroute: round $round, [llength $nets] nets"
+    global_route -start_incremental
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    set report $prefix$round.rpt
+    detailed_route -output_drc $report -verbose 1
+  }
+}
