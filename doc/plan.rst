@@ -295,8 +295,8 @@ With the tile pitch p and the gap g between tiles:
      - 1.026 um, 1.080 um
      - core margin of 19 sites and 4 rows, so the rows stay on the M2 tracks
    * - w_west
-     - 1.998 um
-     - set by the 100 to 134 nets that cross the column in global routing (register bus and read replies), not by its 210 um^2 of logic
+     - 3.294 um
+     - set by the nets that run along the column (register bus, read replies of both tile rows and AXI4-Lite), not by its 210 um^2 of logic. At 2 um the routed top overflowed there
    * - p
      - 56.160 um
      - tile width plus at least 1 um, rounded up to a multiple of 0.432 um so the tile's M5 pins stand on the top's tracks
@@ -304,19 +304,19 @@ With the tile pitch p and the gap g between tiles:
      - 1.242 um
      - gap between the tiles of a row, no cells, the lane crosses on M4 and M6
    * - w_band
-     - 6.048 um
-     - widening of the band, for its 2,019 um^2 of logic, which the room between the SRAM rows cannot hold at the fence density
+     - 8.046 um
+     - widening of the band, for its 2,019 um^2 of logic, which the room between the SRAM rows cannot hold at the fence density of 0.65. At 0.75 the band beside the north SRAMs left 12,800 router violations
    * - p_sram
      - 18.252 um
      - SRAM of 16.74 um (whole sites) behind a pin-access gap of 1.512 um
    * - h_mid
-     - 9.990 um
-     - 37 rows. At 32 rows global routing overflowed 1,179 edges, against 9 at 37 (runs/top-placement.rst)
+     - 9.720 um
+     - 36 rows, which puts the mirrored north row's M4 lane pins on the tracks (the router reaches no M4 pin off them). At 32 rows global routing overflowed 1,179 edges (runs/top-placement.rst)
    * - h_strip
      - 1.080 um
      - 4 rows. The row along the tiles is kept out, and the row cutter drops strips of two rows or fewer
 
-Tile column c stands at x = 3.024 + 56.16 c um. The die is 288.252 x 204.390 um (1.41:1), with a core of 286.200 x 202.230 um (5,300 sites x 749 rows) and the long edges north and south (top floorplan report, commit baae8ab).
+Tile column c stands at x = 4.320 + 56.16 c um. The die is 291.546 x 204.120 um (1.43:1), with a core of 289.494 x 201.960 um (5,361 sites x 748 rows) and the long edges north and south (top floorplan report, commit c3353b9).
 
 Tiles
 ~~~~~
@@ -326,12 +326,12 @@ The south row is placed R0 and the north row MX, so both rows' product edges fac
 Mid channel
 ~~~~~~~~~~~
 
-The channel is 37 rows (9.99 um). Its partial sum runs on M4 (48 nm pitch, 208 tracks) and M6 (64 nm pitch, 156 tracks), 364 tracks in all. The widest stretch carries 16 x 21 = 336 bits of partial sum plus 12 bits of control. The rows along the tile edges are kept out, because their rails lie on the tile edge where no via reaches them. The control pipeline runs in a lane of two rows along the bottom of the channel. Each column adder is fenced above it, centred on the product pins of its two tiles. The fences need 53.784 um of the 56.160 um pitch, so they take the whole pitch and no keep-outs are left between them.
+The channel is 36 rows (9.72 um). Its partial sum runs on M4 (48 nm pitch, 202 tracks) and M6 (64 nm pitch, 151 tracks), 353 tracks in all, with M2 between the cells for the rest. The M8 supply pair over the middle of the channel meets the channel's M5 straps through via stacks of four rows of cuts: stacks of twenty rows left an M6 pad 1.6 um high at every M5 strap and took about 50 M6 tracks from the partial sum (runs/top-route.rst). The widest stretch carries 16 x 21 = 336 bits of partial sum plus 12 bits of control. The rows along the tile edges are kept out, because their rails lie on the tile edge where no via reaches them. The control pipeline runs in a lane of two rows along the bottom of the channel. Each column adder is fenced above it, centred on the product pins of its two tiles. The fences need 53.784 um of the 56.160 um pitch, so they take the whole pitch and no keep-outs are left between them.
 
 West column and strips
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The west column, 1.998 um wide, holds the feeder and the lane registers of tiles 0 and 4, the AXI4-Lite slave, the register port, the control and status registers, the synchronizers, the top's reset registers and the clock divider. The AXI4-Lite pins stand at the west end of the south edge beside it.
+The west column, 3.294 um wide, holds the feeder and the lane registers of tiles 0 and 4, the AXI4-Lite slave, the register port, the control and status registers, the synchronizers, the top's reset registers and the clock divider. The AXI4-Lite pins stand at the west end of the south edge beside it.
 
 The north and south strips are 4 rows each. They carry only the row's reset, ``scan_en``, ``test_mode`` and the scan links between chains. The row registers of the core reset stand in the strips near the tiles' reset pins.
 

@@ -86,3 +86,33 @@ One row per run that decided something; each has a record beside this table. Sla
      - 0
      - 0
      - 3,686
+   * - top-route, first route
+     - top
+     - cadf784 and the route stage of c3353b9 before its fixes
+     - detailed route
+     - not timed
+     - 
+     - 
+     - 1,170
+     - 4,372
+     - 4,812 (after repair)
+   * - top-route, second route
+     - top
+     - c3353b9
+     - final, GDS
+     - +6.6
+     - 0
+     - +8.8
+     - 468 (cleared)
+     - 0
+     - 4,307
+   * - tile-signoff, rebuilt
+     - tile
+     - 82ac70e
+     - sign-off, PASS
+     - +17.0
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 3,686
