@@ -142,5 +142,10 @@ The plan was reviewed against the specification's targets by working concrete ca
    * - 26
      - With a west column of 5 um and strips of two rows, which the row cutter drops, the top could not reach 66% utilization.
      - serious
-     - The west column is cut to 1.998 um, set by the nets that cross it, and the strips are 4 rows.
-     - floorplan target script
+     - The west column is cut to the wires that run along it (1.998 um at placement, 3.294 um once the routed top overflowed at 2 um), and the strips are 4 rows.
+     - floorplan target script (top utilization 65.4% at the final top), runs/top-route.rst
+   * - 27
+     - The repair on global routes buffered 7,300 nets into and over the tiles against crosstalk, which no limit asks for, and the M5 to M8 via stacks under the channel's M8 pair blocked a third of its M6 tracks, so the mid channel overflowed and the top could not route.
+     - serious
+     - No crosstalk buffers, four rows of cuts in every M5 to M8 stack, and a mid channel of 36 rows that puts the north tiles' M4 pins on the tracks.
+     - top route with no router violation (runs/top-route.rst)

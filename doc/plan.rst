@@ -326,7 +326,7 @@ The south row is placed R0 and the north row MX, so both rows' product edges fac
 Mid channel
 ~~~~~~~~~~~
 
-The channel is 36 rows (9.72 um). Its partial sum runs on M4 (48 nm pitch, 202 tracks) and M6 (64 nm pitch, 151 tracks), 353 tracks in all, with M2 between the cells for the rest. The M8 supply pair over the middle of the channel meets the channel's M5 straps through via stacks of four rows of cuts: stacks of twenty rows left an M6 pad 1.6 um high at every M5 strap and took about 50 M6 tracks from the partial sum (runs/top-route.rst). The widest stretch carries 16 x 21 = 336 bits of partial sum plus 12 bits of control. The rows along the tile edges are kept out, because their rails lie on the tile edge where no via reaches them. The control pipeline runs in a lane of two rows along the bottom of the channel. Each column adder is fenced above it, centred on the product pins of its two tiles. The fences need 53.784 um of the 56.160 um pitch, so they take the whole pitch and no keep-outs are left between them.
+The channel is 36 rows (9.72 um). Its partial sum runs on M4 (48 nm pitch, 202 tracks) and M6 (64 nm pitch, 151 tracks), 353 tracks in all, with M2 between the cells for the rest. The M8 supply pair over the middle of the channel meets the channel's M5 straps through via stacks of four rows of cuts: stacks of twenty rows left an M6 pad 1.6 um high at every M5 strap and took about 50 M6 tracks from the partial sum (runs/top-route.rst). The repairs add no buffers against crosstalk, which no limit asks for: on global routes they had added 7,600 and overflowed the channel. The widest stretch carries 16 x 21 = 336 bits of partial sum plus 12 bits of control. The rows along the tile edges are kept out, because their rails lie on the tile edge where no via reaches them. The control pipeline runs in a lane of two rows along the bottom of the channel. Each column adder is fenced above it, centred on the product pins of its two tiles. The fences need 53.784 um of the 56.160 um pitch, so they take the whole pitch and no keep-outs are left between them.
 
 West column and strips
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -347,12 +347,12 @@ Top utilization is the top's standard-cell area, taps included, over the core le
 
    U_top = (A_cells x 1.12 + A_taps) / A_free
 
-The floorplan takes A_cells = 3,429.2 um^2 and A_taps = 94.9 um^2 over A_free = 5,974.2 um^2, which gives 65.9% once the cells have grown by the 12% of clock tree, port buffers and repair. The placed top reaches 67.0% against the target of 66% (runs/top-placement.rst, commit baae8ab).
+The floorplan takes A_cells = 3,429.2 um^2 and A_taps = 94.7 um^2 over A_free = 6,562.2 um^2, which gives 60.0% once the cells have grown by 12%. They grew by 22% instead, through the scan stitching, the clock tree, the port buffers and the repairs, and the final top reaches 65.4% (4,198.7 um^2 of cells and 94.7 um^2 of taps) against the target of 66% (top floorplan and final reports, commit 82ac70e). The die grew from the first estimate's because the west column and the band widening had to carry more wire than their logic needs, so we keep the outline and the 66% holds at the finished top.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
 
-The tile routes M1 to M6 and the top M1 to M7, so the top crosses a tile only north to south on M7. M8 and M9 carry the top's power mesh, which reaches each tile's M6 straps and the SRAMs' M4 pins.
+The tile routes M1 to M6 and the top M1 to M7, so the top crosses a tile only north to south on M7. M8 and M9 carry the top's power mesh, which reaches each tile's M6 straps through M7 straps and the SRAMs' M4 pins through M5 straps. The top's own cells hang on M5 straps every 5.4 um. The M8 straps run east to west at a 10.8 um pitch, so that three pairs cross the band between the SRAM rows, whose north edge had 5 to 6% of drop with one pair. The mesh keeps off the south strip, where vias down to M5 would block the tiles' south pins. Every via stack from M5 to M8 has four rows of cuts: twenty rows leave an M6 pad 1.6 um high, which breaks the largest M6 width of 0.64 um and blocks the channel's M6 tracks (runs/top-signoff.rst). The M9 straps, 21.6 um apart, are the supply pins.
 
 Clocking
 --------

@@ -53,3 +53,49 @@ On the top with those fixes and the M8 mesh at 10.8 um::
             fail drop/VSS: 2.2273 % (at most 2), 15.6 mV at input14488 (269.622, 118.26)
 
 The new mesh moved the placement, and the column adders lost about 30 ps. The worst path is twelve full-adder and majority stages of the three-operand add (555 ps), and its launching leaf buffer is 47 ps later than the capturing one at SS with OCV on a 330 ps tree. The ECO's repair on routed wires only resized cells and swapped thresholds there: the router reports the channel as closed in places, and further steps were priced above their gain, also with ten and thirty per cent of area offered for one per cent of period.
+
+Attempts on the last misses
+---------------------------
+
+Each attempt below started from the top of commit 82ac70e and changed one thing. None beat it, so none was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - aimed at
+     - setup WNS at SS after route (ps)
+     - after the ECO (ps)
+     - outcome
+   * - none (commit 82ac70e)
+     - 
+     - -118.8
+     - -25.0
+     - kept
+   * - repair on global routes free to buffer and move cells
+     - setup
+     - -108.3 (TNS -5,086 ps, against -721)
+     - not run
+     - dropped
+   * - the router's own repair of routed timing in place of the ECO's repair
+     - setup
+     - -118.8
+     - -54.8
+     - dropped; it reports the channel closed in places
+   * - synthesis of the top at high effort
+     - setup
+     - -84.1
+     - -240.3
+     - dropped
+   * - M8 mesh at 7.2 um
+     - drop
+     - -169.2 (TNS -12.2 ns)
+     - not run
+     - dropped
+   * - M5 straps 0.216 um wide
+     - drop
+     - -171.9 (TNS -15.3 ns)
+     - not run
+     - dropped
+
+Each change of the grid or the netlist moves the placement of the column adders, and the channel's routes then give up to 150 ps either way on the partial-sum wires. The misses therefore need a change of structure rather than of settings: a carry-save split of the three-operand add, so that a column's stage holds one carry-propagate add, or a clock tree whose column leaves share more of their path.
