@@ -54,6 +54,23 @@ On the top with those fixes and the M8 mesh at 10.8 um::
 
 The new mesh moved the placement, and the column adders lost about 30 ps. The worst path is twelve full-adder and majority stages of the three-operand add (555 ps), and its launching leaf buffer is 47 ps later than the capturing one at SS with OCV on a 330 ps tree. The ECO's repair on routed wires only resized cells and swapped thresholds there: the router reports the channel as closed in places, and further steps were priced above their gain, also with ten and thirty per cent of area offered for one per cent of period.
 
+Recorded run
+------------
+
+The same top, built again from commit 82ac70e into an identical DEF, was run with ``--record``, which wrote its figures to runs/signoff.csv (6 cores, 24 minutes)::
+
+    PASS  equiv        6 of 6 items passed, 177 s
+    PASS  rtl          6 of 6 items passed, 248 s
+    PASS  lvs          7 of 7 items passed, 263 s
+    PASS  electrical   13 of 13 items passed, 383 s
+    PASS  gatesim      24 of 24 items passed, 823 s
+    PASS  mutants      2 of 2 items passed, 1438 s
+    PASS  drc          3 of 3 items passed, 1480 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN essence_bf (not signed off): 27 passed; open: ir, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+The two open items are those of the second run, and both stand in signoff/pending.
+
 Attempts on the last misses
 ---------------------------
 
