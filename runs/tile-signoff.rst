@@ -42,3 +42,5 @@ Lines from the report::
 The rtl check rests on random cycles for 416 of its 10,935 compare points, all inside the real products of the multipliers, which synthesis restructures; the equivalence proof shows the same netlist equal to the RTL (``make equiv-tile``). The mutant check passed with three survivors, in the shadow registers' byte-hold path, the apply path of the tracking registers and bit 3 of the lane's column select; the first has since a test that catches it (tracking run, every byte strobe).
 
 The figures were recorded in runs/signoff.csv by this run.
+
+The rebuilt tile's run (commit 82ac70e) left two survivors: bit 14 of the slope's reset value in the tracking registers, and bit 3 of the lane's column select. The first reaches the weight only 256 channels after a frame start, beyond the 28 channels that the reset test checked after its frame start; that test now runs 300 channels after it, and a run of bench and mutants on the tile kills the mutant. The second cannot be seen at any pin: bit 3 of the select leaving a tile names a column four places further east, past the last column, so no test can tell it apart.
