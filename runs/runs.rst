@@ -116,3 +116,23 @@ One row per run that decided something; each has a record beside this table. Sla
      - 0
      - 0
      - 3,686
+   * - top-signoff, first run
+     - top
+     - c3353b9
+     - sign-off, FAIL (8 checks)
+     - +9.9
+     - 
+     - +9.6
+     - 
+     - 0
+     - 4,307
+   * - top-signoff, recorded
+     - top
+     - 82ac70e
+     - sign-off, OPEN (slack, IR drop)
+     - -23.1
+     - -185
+     - +7.7
+     - 
+     - 0
+     - 4,199
