@@ -119,7 +119,7 @@ One row per run that decided something; each has a record beside this table. Sla
    * - top-signoff, first run
      - top
      - c3353b9
-     - sign-off, FAIL (8 checks)
+     - sign-off, FAIL (9 checks)
      - +9.9
      - 
      - +9.6
