@@ -73,7 +73,7 @@ check-flow-fault:
 .PHONY: signoff signoff-top
 SIGNOFF_STEPS = signoff-tile signoff-top equiv-tile equiv-top handoff reports scan-shift-tile scan-shift-top check-floorplan
 
-signoff-top: $(TOP_DIR)/final/essence_bf.gds $(TOP_DIR)/final/essence_bf.v
+signoff-top: $(TOP_DIR)/final/essence_bf.gds $(TOP_DIR)/final/essence_bf.v $(foreach corner,ss ff tt,$(TILE_DIR)/views/bf_tile.$(corner).lib)
 	signoff run signoff/essence_bf.toml --out $(BUILD)/signoff/essence_bf -j $(THREADS)
 
 signoff:

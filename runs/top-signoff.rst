@@ -114,5 +114,20 @@ Each attempt below started from the top of commit 82ac70e and changed one thing.
      - -171.9 (TNS -15.3 ns)
      - not run
      - dropped
+   * - M8 mesh moved 1.7 um north
+     - drop
+     - -47.8
+     - -14.0 (-5.7 at sign-off, 6 endpoints)
+     - dropped: both rails' drop passes, but the highest pair reaches over the north strip and two router shorts stay at the north tiles' scan pins
+   * - the same, with the stacks over the north strip taken out
+     - drop
+     - -46.6
+     - -58.7
+     - dropped: the same two shorts
+   * - M8 mesh moved 0.8 um north
+     - drop
+     - -230.4
+     - -325.2
+     - dropped
 
 Each change of the grid or the netlist moves the placement of the column adders, and the channel's routes then give up to 150 ps either way on the partial-sum wires. The misses therefore need a change of structure rather than of settings: a carry-save split of the three-operand add, so that a column's stage holds one carry-propagate add, or a clock tree whose column leaves share more of their path.
