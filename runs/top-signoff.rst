@@ -131,3 +131,8 @@ Each attempt below started from the top of commit 82ac70e and changed one thing.
      - dropped
 
 Each change of the grid or the netlist moves the placement of the column adders, and the channel's routes then give up to 150 ps either way on the partial-sum wires. The misses therefore need a change of structure rather than of settings: a carry-save split of the three-operand add, so that a column's stage holds one carry-propagate add, or a clock tree whose column leaves share more of their path.
+
+Clean rebuild
+-------------
+
+``make signoff`` on a clean checkout of commit cb54ef4, with 6 threads, took 46 minutes. It rebuilt both levels from synthesis to GDS into the same layouts, and gave SIGNOFF PASS for the tile and SIGNOFF OPEN for the top (27 checks passed, slack and IR drop open as above). Of the project's own steps only the reports failed, on flat timing (-25.1 ps at SS, listed in signoff/pending). An earlier clean run had stopped at the top's sign-off for want of the tile's TT view, which the top's sign-off target now waits for.
