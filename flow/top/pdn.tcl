@@ -42,6 +42,24 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
+# BAND NORTH EDGE
+# The band's top rows lie under the north SRAM row, 7 um of M5 strap above the mesh's last VSS strap in the
+# band, as the next pair runs over the SRAMs. One more M8 pair runs half a pitch above that strap, over the
+# band alone. An M8 obstruction over the rest of its span, held only while pdngen runs, keeps it there.
+# Straps of 1.0 um and wider at this place were dropped by pdngen without a message.
+set band_edge_index [expr {int(floor(([micron [expr {$sram_north_y - [$core yMin]}]] - $m8_offset) / [dict get $m8_strap pitch]))}]
+set band_edge_offset [expr {$m8_offset + ($band_edge_index + 0.5) * [dict get $m8_strap pitch]}]
+set band_edge_pair [expr {2 * [dict get $band_edge_strap width] + [dict get $band_edge_strap spacing]}]
+set band_edge_bottom [expr {[$core yMin] + [um [expr {$band_edge_offset - [dict get $band_edge_strap width] / 2}]]}]
+set band_edge_keepout [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M8] [[$block getDieArea] xMin] \
+  $band_edge_bottom $band_x [expr {$band_edge_bottom + [um $band_edge_pair]}]]
+
+define_pdn_grid -name band_edge -voltage_domains CORE
+add_pdn_stripe -grid band_edge -layer M8 -width [dict get $band_edge_strap width] \
+  -spacing [dict get $band_edge_strap spacing] -pitch [dict get $m8_strap pitch] -offset $band_edge_offset -number_of_straps 1
+add_pdn_connect -grid band_edge -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
+add_pdn_connect -grid band_edge -layers {M8 M9} -cut_pitch 0.114
+
 # TILES
 # The tile's supply pins are M6 straps: M7 straps over the tile join them to the M8 mesh.
 define_pdn_grid -name tiles -macro -cells $tile_master -grid_over_boundary -voltage_domains CORE
@@ -61,5 +79,6 @@ add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 pdngen
+odb::dbObstruction_destroy $band_edge_keepout
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -45,6 +45,7 @@ set m5_strap {width 0.12 spacing 0.072 pitch 5.4}
 set m7_strap {width 0.544 spacing 0.3 pitch 10.8}
 set m8_strap {width 1.6 spacing 1.0 pitch 10.8}   ;# three pairs over the band between the SRAM rows, for its drop
 set m9_strap {width 1.6 spacing 1.0 pitch 21.6}
+set band_edge_strap {width 0.8 spacing 1.0}   ;# one pair along the band's north edge
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
