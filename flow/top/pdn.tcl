@@ -60,6 +60,17 @@ add_pdn_stripe -grid band_edge -layer M8 -width [dict get $band_edge_strap width
 add_pdn_connect -grid band_edge -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid band_edge -layers {M8 M9} -cut_pitch 0.114
 
+# SOUTH STRIP
+# The mesh keeps off the south strip, and only a thin M8 strap of VDD fits there, so the strip's VSS
+# rails were fed only where straps pass between the tiles, up to 56 um apart, under the top's clock
+# buffers. Three M4 VSS straps of one track each run along the strip and join its VSS stubs of M5 to
+# those straps. Wider M4 breaks the wide-metal spacing to the rails' via pads, and an M8 strap for VSS
+# there, with a via stack at every stub, made the scan nets into the south tiles detour by some 170 um.
+define_pdn_grid -name strip_feed -voltage_domains CORE
+add_pdn_stripe -grid strip_feed -layer M4 -width [dict get $strip_feed_strap width] -nets VSS \
+  -pitch [dict get $strip_feed_strap pitch] -offset [dict get $strip_feed_strap offset] -number_of_straps 3
+add_pdn_connect -grid strip_feed -layers {M4 M5}
+
 # TILES
 # The tile's supply pins are M6 straps: M7 straps over the tile join them to the M8 mesh.
 define_pdn_grid -name tiles -macro -cells $tile_master -grid_over_boundary -voltage_domains CORE
@@ -70,9 +81,11 @@ add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch 0.078
 
 # SRAMS
 # The SRAM's supply pins are M4 straps across its width: M5 straps over the SRAM join them to the M8 mesh.
+# The first pair stands sram_m5_offset_um in from the SRAM's west edge: nearer, pdngen left out the first
+# VSS strap of every SRAM with another SRAM's halo beside it.
 define_pdn_grid -name srams -macro -cells $sram_master -grid_over_boundary -voltage_domains CORE
 add_pdn_stripe -grid srams -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
-  -pitch [dict get $m5_strap pitch] -offset [dict get $m5_strap spacing]
+  -pitch [dict get $m5_strap pitch] -offset $sram_m5_offset_um
 add_pdn_connect -grid srams -layers {M4 M5}
 # Four rows of cuts here too: a stack of twenty leaves an M6 pad 1.6 um high, over the deck's
 # largest M6 width of 0.64 um.
