@@ -33,6 +33,8 @@ repair_design
 area_per_period 10
 set_case_analysis 0 $test_controls
 repair_timing_in_place -setup -unplaced -setup_margin 10
+# A weak driver on a long wire gets a buffer beside it, where the repair prices one above its gain.
+buffer_slow_drivers 10 $slow_driver_slew $slow_driver_buffer [file tail $::env(OUT)]_slow_driver
 repair_timing_in_place -hold -unplaced -hold_margin 8 -missed_only
 unset_case_analysis $test_controls
 legalize_changed [snapshot_masters $before]

@@ -58,5 +58,9 @@ set clock_layers M4-M7
 # PLACEMENT
 set place_density 0.72
 
+# ECO
+set slow_driver_slew 120                  ;# ps; a driver on a late path with an edge this slow gets a buffer beside it
+set slow_driver_buffer BUFx4f_ASAP7_75t_SL
+
 # PICTURE
 set image_resolution 0.1

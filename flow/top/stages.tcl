@@ -573,3 +573,42 @@ proc reroute_violations {report prefix} {
     detailed_route -output_drc $report -verbose 1
   }
 }
+
+# SLOW DRIVERS ON LATE PATHS
+# Drivers on paths under the slack given whose output edge is slower than slew_min, in ps: a weak
+# cell, most often a register's QN, on a long wire across the channel. The setup repair leaves
+# them, since on routed wires it prices a buffer above its gain. Each gets a buffer beside it that
+# takes all its loads, placed at the driver's pin. Returns the buffers' names.
+proc buffer_slow_drivers {slack_max slew_min cell prefix} {
+  set nets [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $slack_max -group_path_count 1000 \
+                  -endpoint_path_count 1 -sort_by_slack] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew < $slew_min} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      dict set nets [$net getName] [list $iterm $slew]
+    }
+  }
+  set buffers {}
+  set index 0
+  dict for {name entry} $nets {
+    lassign $entry iterm slew
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [$inst getLocation] x y
+    }
+    set buffer_name ${prefix}_$index
+    insert_buffer -net $name -buffer_cell $cell -buffer_name $buffer_name \
+      -location [list [micron $x] [micron $y]]
+    puts [format "slow driver %s/%s (%.0f ps): %s" [$inst getName] [[$iterm getMTerm] getName] $slew $buffer_name]
+    lappend buffers $buffer_name
+    incr index
+  }
+  return $buffers
+}
