@@ -59,12 +59,17 @@ check-flow-tile: $(TILE_DIR)/$(TILE_FLOW_STAGE)/bf_tile.def
 
 check-flow-top: $(TOP_DIR)/$(TOP_FLOW_STAGE)/essence_bf.def
 	python3 scripts/check_flow.py --level essence_bf --summary $(TOP_DIR)/$(TOP_FLOW_STAGE)/summary.rpt \
-	  --drc $(TOP_DIR)/$(TOP_FLOW_STAGE)/drc.rpt
+	  --drc $(TOP_DIR)/$(TOP_FLOW_STAGE)/drc.rpt --congestion $(TOP_DIR)/route/congestion_repair.rpt
 
-# The flow check must fail on a stage with negative setup slack and a short.
+# The flow check must fail on a stage with negative setup slack and a short, and on a global route
+# with one gcell edge over capacity and nothing else.
 check-flow-fault:
 	! python3 scripts/check_flow.py --level bf_tile --summary tests/cases/check_flow/negative_setup.rpt \
 	  --drc tests/cases/check_flow/one_short.drc --pending /dev/null
+	mkdir -p $(BUILD)
+	python3 scripts/check_flow.py --level essence_bf --summary tests/cases/check_flow/clean_summary.rpt \
+	  --congestion tests/cases/check_flow/one_overflow.rpt --pending /dev/null > $(BUILD)/check_flow_overflow.log; \
+	  test $$? -eq 1 && grep -q '^FAIL  essence_bf.flow.global_route ' $(BUILD)/check_flow_overflow.log
 
 # SIGN-OFF OF EVERY LEVEL
 # From an empty build folder to GDS at both levels, the sign-off of the tile and then of the top,

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hold a level's last flow stage to zero negative slack and zero router violations."""
+"""Hold a level's last flow stage to zero negative slack and zero router violations, and its
+global route to no gcell edge over the capacity that the router holds for it."""
 import argparse
 import re
 import sys
@@ -35,6 +36,8 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--summary", required=True, type=Path)
     parser.add_argument("--drc", type=Path, help="router violation report of a routed stage")
+    parser.add_argument("--congestion", type=Path,
+                        help="congestion report of the global route that detailed routing started from")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     args = parser.parse_args()
 
@@ -72,6 +75,24 @@ def main():
             markers = len([line for line in args.drc.read_text().splitlines() if line.strip().startswith("violation type")])
             lines = len([line for line in args.drc.read_text().splitlines() if line.strip()])
             item("router_drc", lines == 0, f"{markers} router violations ({lines} report lines)")
+    if args.congestion is not None:
+        if not args.congestion.exists():
+            item("global_route", False, f"{args.congestion} is missing")
+        else:
+            edges = 0
+            tracks = 0
+            for number, line in enumerate(args.congestion.read_text().splitlines(), 1):
+                line = line.strip()
+                found = re.search(r"congestion:(\d+)", line)
+                if line.startswith("violation type"):
+                    edges += 1
+                elif line.startswith("comment:") and found:
+                    tracks += int(found.group(1))
+                elif line and not line.startswith(("srcs:", "bbox")):
+                    item("global_route", False, f"{args.congestion}:{number}: unparsed line '{line}'")
+                    return 1
+            item("global_route", edges == 0,
+                 f"{edges} gcell edges over the global router's capacity, by {tracks} tracks in all")
     return 1 if failed else 0
 
 

@@ -40,6 +40,10 @@ repair_timing_in_place -hold -hold_margin 8
 unset_case_analysis $test_controls
 legalize_changed $masters
 global_route -allow_congestion -congestion_report_file $::env(OUT)/congestion_repair.rpt -verbose
+# A route without overflow may write no report: an empty one then says so to the flow check.
+if {![file exists $::env(OUT)/congestion_repair.rpt]} {
+  close [open $::env(OUT)/congestion_repair.rpt w]
+}
 estimate_parasitics -global_routing
 set report_dir $::env(OUT)/global
 source flow/top/report.tcl
