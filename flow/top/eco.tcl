@@ -26,6 +26,9 @@ source flow/top/report.tcl
 # Slew and load limits first, on the routed wires. Then setup and hold, with no cell moved for
 # timing and the test controls held at 0; setup aims 10 ps over, for what rerouting takes back.
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach layer $pin_free_layers {
+  set_global_routing_layer_adjustment $layer 0.0
+}
 global_route -start_incremental
 set before [layout_snapshot]
 repair_design

@@ -17,10 +17,14 @@ set_propagated_clock [all_clocks]
 set test_controls [get_ports {scan_en test_mode}]
 
 # GLOBAL ROUTE
-# A tenth of each layer's tracks is held back for the detailed router. Over the tiles only M7 is
-# free, and it runs north to south. The route may end with overflow in a few crowded gcells, which
-# the detailed router clears; the congestion report lists them.
+# A tenth of each layer's tracks is held back for the detailed router, but on M6, which reaches no
+# cell pin. Over the tiles only M7 is free, and it runs north to south. The route may end with
+# overflow in a few crowded gcells, which the detailed router clears; the congestion report lists
+# them, and the flow check fails on it.
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach layer $pin_free_layers {
+  set_global_routing_layer_adjustment $layer 0.0
+}
 global_route -allow_congestion -congestion_report_file $::env(OUT)/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES

@@ -16,7 +16,11 @@ set sram_lag_ps 20
 set held_ports {smp_* ring_in_* ring_out_* s_axi_*}
 
 # ROUTING SETTINGS
+# Global routing holds back a tenth of each layer's tracks for the detailed router's ways into cell pins. M6
+# reaches no standard-cell pin (its pins are the tiles' lane pins in the gaps and the ring output ports), so it
+# keeps no reserve: with one, the mid channel's global route overflowed there by 111 tracks.
 set route_adjustment 0.10
+set pin_free_layers {M6}
 
 # CORNERS
 # Later stages load the slow and fast corners together; each macro gets the view of its corner.
