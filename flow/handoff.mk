@@ -18,7 +18,7 @@ $(TOP_VIEW_DIR)/essence_bf.sdc: constraints/essence_bf.func.sdc constraints/esse
 	sed -e '/^source constraints\/essence_bf.common.sdc/{r constraints/essence_bf.common.sdc' -e 'd}' $< | grep -v '^set_driving_cell' > $@
 
 $(TOP_VIEW_DIR)/essence_bf.%.lib: $(TOP_DIR)/final/essence_bf.def $(TOP_VIEW_DIR)/essence_bf.sdc $(TILE_DIR)/views/bf_tile.%.lib \
-    flow/top/views.tcl flow/common/setup.tcl tools/layout_hooks.tcl
+    flow/top/views.tcl flow/common/setup.tcl tools/layout_hooks.tcl tools/view_hooks.tcl
 	CORNER=$* IN=$(TOP_DIR)/final/essence_bf.odb SPEF=$(TOP_DIR)/final/essence_bf.spef VIEW_SDC=$(TOP_VIEW_DIR)/essence_bf.sdc \
 	  TILE_LIB=$(TILE_DIR)/views/bf_tile.$*.lib OUT=$(@D) $(PNR) -log $(@D)/views.$*.log flow/top/views.tcl > /dev/null
 
