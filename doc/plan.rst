@@ -326,7 +326,7 @@ The south row is placed R0 and the north row MX, so both rows' product edges fac
 Mid channel
 ~~~~~~~~~~~
 
-The channel is 36 rows (9.72 um). Its partial sum runs on M4 (48 nm pitch, 202 tracks) and M6 (64 nm pitch, 151 tracks), 353 tracks in all, with M2 between the cells for the rest. The M8 supply pair over the middle of the channel meets the channel's M5 straps through via stacks of four rows of cuts: stacks of twenty rows left an M6 pad 1.6 um high at every M5 strap and took about 50 M6 tracks from the partial sum (runs/top-route.rst). The repairs add no buffers against crosstalk, which no limit asks for: on global routes they had added 7,600 and overflowed the channel. The widest stretch carries 16 x 21 = 336 bits of partial sum plus 12 bits of control. The rows along the tile edges are kept out, because their rails lie on the tile edge where no via reaches them. The control pipeline runs in a lane of two rows along the bottom of the channel. Each column adder is fenced above it, centred on the product pins of its two tiles. The fences need 53.784 um of the 56.160 um pitch, so they take the whole pitch and no keep-outs are left between them.
+The channel is 36 rows (9.72 um). Its partial sum runs on M4 (48 nm pitch, 202 tracks) and M6 (64 nm pitch, 151 tracks), 353 tracks in all, with M2 between the cells for the rest. The M8 supply pair over the middle of the channel meets the channel's M5 straps through via stacks of four rows of cuts: stacks of twenty rows left an M6 pad 1.6 um high at every M5 strap and took about 50 M6 tracks from the partial sum (runs/top-route.rst). The repairs add no buffers against crosstalk, which no limit asks for: on global routes they had added 7,600 and overflowed the channel. Global routing holds back a tenth of M2 to M5 and M7 for the detailed router's ways into cell pins, and nothing of M6, which reaches no cell pin (runs/top-closure.rst). The widest stretch carries 16 x 21 = 336 bits of partial sum plus 12 bits of control. The rows along the tile edges are kept out, because their rails lie on the tile edge where no via reaches them. The control pipeline runs in a lane of two rows along the bottom of the channel. Each column adder is fenced above it, centred on the product pins of its two tiles. The fences need 53.784 um of the 56.160 um pitch, so they take the whole pitch and no keep-outs are left between them.
 
 West column and strips
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -352,7 +352,7 @@ The floorplan takes A_cells = 3,429.2 um^2 and A_taps = 94.7 um^2 over A_free = 
 Layers and power
 ~~~~~~~~~~~~~~~~
 
-The tile routes M1 to M6 and the top M1 to M7, so the top crosses a tile only north to south on M7. M8 and M9 carry the top's power mesh, which reaches each tile's M6 straps through M7 straps and the SRAMs' M4 pins through M5 straps. The top's own cells hang on M5 straps every 5.4 um. The M8 straps run east to west at a 10.8 um pitch, so that three pairs cross the band between the SRAM rows, whose north edge had 5 to 6% of drop with one pair. The mesh keeps off the south strip, where vias down to M5 would block the tiles' south pins. Every via stack from M5 to M8 has four rows of cuts: twenty rows leave an M6 pad 1.6 um high, which breaks the largest M6 width of 0.64 um and blocks the channel's M6 tracks (runs/top-signoff.rst). The M9 straps, 21.6 um apart, are the supply pins.
+The tile routes M1 to M6 and the top M1 to M7, so the top crosses a tile only north to south on M7. M8 and M9 carry the top's power mesh, which reaches each tile's M6 straps through M7 straps and the SRAMs' M4 pins through M5 straps. The top's own cells hang on M5 straps every 5.4 um. The M8 straps run east to west at a 10.8 um pitch, so that three pairs cross the band between the SRAM rows, whose north edge had 5 to 6% of drop with one pair. One more pair, 0.8 um wide, runs half a pitch above the mesh's last pair in the band along the band's north edge, over the band alone, since the band's top rows otherwise hang on 7 um of M5 strap. The SRAM grid starts 0.12 um in from each SRAM's west edge, which puts four pairs of M5 straps over every SRAM. The mesh keeps off the south strip, where vias down to M5 would block the tiles' south pins; three one-track M4 straps of VSS run along the strip and join its VSS stubs, which were otherwise fed only between the tiles (runs/top-power.rst). Every via stack from M5 to M8 has four rows of cuts: twenty rows leave an M6 pad 1.6 um high, which breaks the largest M6 width of 0.64 um and blocks the channel's M6 tracks (runs/top-signoff.rst). The M9 straps, 21.6 um apart, are the supply pins.
 
 Clocking
 --------

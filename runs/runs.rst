@@ -266,3 +266,33 @@ One row per run that decided something; each has a record beside this table. Sla
      - 
      - 0
      - 4,270
+   * - top-power and top-closure 7, buffers at slow drivers, grid of the band's edge
+     - top
+     - f4b5243
+     - sign-off, PASS
+     - +12.5
+     - 0
+     - +10.5
+     - 450
+     - 0
+     - 4,170
+   * - top-closure 8, routability-driven placement with the router's reserve
+     - top
+     - f4b5243, place.tcl changed (not kept)
+     - final
+     - +9.8
+     - 0
+     - +8.2
+     - 814
+     - 0
+     - 4,204
+   * - top-closure 9, no reserve on M6
+     - top
+     - 018b9fe
+     - final; sign-off --only slack, electrical, routing, ir, clocks, lvs
+     - +10.6
+     - 0
+     - +5.7
+     - 138
+     - 0
+     - 4,194

@@ -110,14 +110,96 @@ every mode and corner (func SS setup +0.9 ps, FF hold +8.3 ps). Stage balance fe
 (runs/top-power.rst) was then built on this flow and cost 58.6 ps of setup, so it was taken out
 again.
 
+Slow drivers and the global route
+---------------------------------
+
+The grid that passes the VSS drop (runs/top-power.rst) moved the placement, and the rebuilt top ended
+at -58.6 ps: five column paths start at a scan register's QN on 15 to 16 fF of wire across the
+channel. Attempt 7 puts a buffer beside every such slow driver in each ECO round. Attempts 8 and 9
+aim at the global route's overflow, on the layout of attempt 7. Each row is one rebuild from the
+floorplan (8 and 9 at 4 threads, 7 and 9 again at 8 threads with the identical DEF). Overflow is
+that of the global route that detailed routing starts from, as gcell edges over the router's
+capacity and their tracks.
+
+.. list-table:: Setup at SS in the flow's own timing (ps), sign-off where run
+   :header-rows: 1
+
+   * - attempt
+     - placement
+     - tree step
+     - route
+     - final
+     - overflow
+     - sign-off setup / hold
+     - kept
+   * - grid of runs/top-power.rst on the clock trunk (a0dd2ee)
+     - +39.4
+     - -60.4
+     - -60.8
+     - -58.6
+     - 441 edges, 450 tracks
+     - not run
+     - 
+   * - 7: a buffer beside each slow driver on a late path (293118e)
+     - +39.4
+     - -60.4
+     - -60.8
+     - +9.7
+     - 441 edges, 450 tracks
+     - +12.5 / +10.5, SIGNOFF PASS (f4b5243)
+     - yes
+   * - 8: routability-driven placement, with the router's reserve set before it
+     - +15.2
+     - -62.9
+     - -20.3
+     - +9.8
+     - 803 edges, 814 tracks
+     - not run
+     - no
+   * - 9: no reserve on M6 (018b9fe)
+     - +39.4
+     - -60.4
+     - -68.7
+     - +9.2
+     - 131 edges, 138 tracks
+     - +10.6 / +5.7 (``--only`` run)
+     - yes
+
+Attempt 7 is described with the grid in runs/top-power.rst. The rule is general: a driver whose
+output edge is slower than 120 ps on a path under 10 ps of slack gets a BUFx4f beside its pin that
+takes all its loads. It also held attempts 8 and 9 to positive setup from route stages at -20 and
+-69 ps, where the ECO's first round alone ended at -158 and -11 ps.
+
+The overflow was all horizontal: in the mid channel from x 75 to 225 um, where the column sums run
+east over the adders' own wires, and in the south-west corner, where the AXI4-Lite, clock, reset and
+scan ports on the south edge turn west into the west column. The router reported every such edge to
+have free tracks inside the tenth of each layer that it holds back for the detailed router.
+
+Attempt 8 let the placer see that capacity: the layer reserve is set before global placement, which
+then swells cells where routes overflow. Inside fences that are already at their width the swollen
+cells had nowhere to go; the first route's overflow rose from 16,168 to 32,399 tracks and the final
+one from 450 to 814.
+
+Attempt 9 reads the congestion by layer: 206 tracks on M4, 132 on M2 and 111 on M6. The reserve is
+for the detailed router's ways into cell pins, and M6 reaches none here: its only pins are the
+tiles' lane pins in the gaps between tiles and the ring output ports. Without the reserve on M6 the
+global route ends with 138 tracks over (M4 83, M2 55, none on M6), 108 of them in the channel and
+30 in the south-west corner, and detailed routing is clean. Giving the reserve back in the channel
+alone, by a region adjustment of 0 on M6, lowered M6's capacity instead (411,992 to 409,423
+tracks) and ended with 497 tracks over at the first route; that variant was dropped. Moving the
+south-edge ports to the west edge beside their logic would clear the corner, but the plan puts them
+on the south edge, so it was not run.
+
 What stays open
 ---------------
 
-* Global routing still ends with overflow (about 350 tracks in the mid channel's east half and at
-  the south-west ports) and relies on the detailed router to clear it, and the placement estimate
-  is still about 90 ps more optimistic than the routed result. Attempt 2 was the one run aimed at
-  that, and it made the overflow worse. The channel height and layers are fixed, so the next try
-  would be to take the horizontal wires of the east half's control and ring logic out of the
-  channel, not to spread the adders.
+* Global routing still ends with overflow, 138 tracks after attempt 9, on M2 and M4 in the mid
+  channel and at the south-west ports, and relies on the detailed router to clear it; the flow
+  check fails on it and signoff/pending lists it. Attempts 2, 8 and 9 aimed at it. The placement,
+  with ideal clocks, reads about 100 ps better than the tree step, and the routed top reads within
+  10 ps of the tree step before the ECO: the placement's figure does not match the routed result
+  within a few picoseconds, and the gap opens at the tree step, not at routing. With the
+  channel's height and layers fixed, the next try would be to take the control lane's horizontal
+  wires out of the channel.
 * The register delay line is balanced against the tile's insertion delay as a fixed 135 ps read off
   the tile's SS view; it has to follow the tile if the tile changes.

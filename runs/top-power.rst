@@ -175,3 +175,48 @@ sign-off, so the grid went back to the mesh of 82ac70e (commit 844be34) and the 
 open at 2.26% in the pending list. The next try is to keep the band-edge pair and the SRAM straps
 and mend the adder nets that the new placement lengthens, by a buffer at the driving flop, before
 routing.
+
+With buffers at slow drivers
+----------------------------
+
+The setup that the grid cost came from five paths that start at a scan register's QN. The kit's
+scan flop comes in one size, SDFHx1, and here it drives a column sum over 15 to 16 fF of wire into
+the next column, with an edge of 200 to 251 ps. Setup repair, in both ECO rounds, priced a buffer
+above its gain on the routed wires and changed nothing. The ECO now puts a BUFx4f beside every
+driver on a path under 10 ps of slack whose output edge is slower than 120 ps (``buffer_slow_drivers``
+in flow/top/stages.tcl); it takes all of the driver's loads and is legalized with the other new
+cells. On the grid of commit 1aeed9a with the clock trunk, it placed 17 buffers in the first round
+and one in the second: eight at register outputs, the others at full adders, inverters and other gates
+with long wires on the same paths.
+
+Flow timing of that layout at SS, in ps (commit 293118e; the grid is that of 1aeed9a):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - without the buffers (a0dd2ee)
+     - with them (293118e)
+   * - route
+     - -60.8
+     - -60.8
+   * - first ECO round
+     - -58.6
+     - -5.9
+   * - second ECO round
+     - -58.6
+     - +10.3
+   * - final
+     - -58.6
+     - +9.7
+
+The whole sign-off run of the top on that layout (commit f4b5243, 8 threads) gives SIGNOFF PASS, 30
+checks passed::
+
+    drop/VDD pass 1.2836 % (at most 2), 8.98 mV at clk_band_7_delay_0 (232.47, 184.41)
+    drop/VSS pass 1.407 % (at most 2), 9.85 mV at clk_sram_0_delay_5 (232.578, 202.5)
+    setup/func/SS 0.012546 ns, u_column_1.sum_i[92]$_DFF_P_/QN to u_column_2.sum_i[102]$_DFF_P_/D
+    hold/func/FF 0.010465 ns, u_column_0.sum_i[76]$_DFF_P_/QN to u_column_0.sum_i[49]$_DFF_P_/SI
+
+The grid's pending row is removed. Both rails' worst nodes are now at clock buffers beside the SRAMs
+and the band, not in the band's top rows or the south strip.
