@@ -109,6 +109,10 @@ def template_index(text, template, variable):
     raise CheckError(f"template {template} has no {variable}")
 
 
+# The forwarded clock's arc is read at the load that the constraints put on every output.
+FORWARD_LOAD_FF = 4.0
+
+
 def liberty_clock_figures(path):
     text = Path(path).read_text()
     figures = {}
@@ -120,13 +124,14 @@ def liberty_clock_figures(path):
         _, transitions = template_index(text, template, "input_net_transition")
         _, loads = template_index(text, template, "total_output_net_capacitance")
         row = rows[transitions.index(20.0)]
-        upper = next((number for number, load in enumerate(loads) if load >= 1.0), None)
-        if upper is None or upper == 0 and loads[0] > 1.0:
-            raise CheckError(f"{path}: the loads of the axi_clk_out arc ({loads[0]} to {loads[-1]} fF) do not span 1.0 fF")
-        if loads[upper] == 1.0:
+        upper = next((number for number, load in enumerate(loads) if load >= FORWARD_LOAD_FF), None)
+        if upper is None or upper == 0 and loads[0] > FORWARD_LOAD_FF:
+            raise CheckError(f"{path}: the loads of the axi_clk_out arc ({loads[0]} to {loads[-1]} fF) "
+                             f"do not span {FORWARD_LOAD_FF} fF")
+        if loads[upper] == FORWARD_LOAD_FF:
             value = row[upper]
         else:
-            share = (1.0 - loads[upper - 1]) / (loads[upper] - loads[upper - 1])
+            share = (FORWARD_LOAD_FF - loads[upper - 1]) / (loads[upper] - loads[upper - 1])
             value = row[upper - 1] + share * (row[upper] - row[upper - 1])
         figures["forward_early" if early else "forward_late"] = value
     return figures
@@ -146,9 +151,6 @@ def sdc_budgets(path):
         if match:
             variables[match.group(1)] = tuple(match.group(2).split())
             continue
-        match = re.match(r"^# .*?([\d.]+) ps early and ([\d.]+) ps late", line)
-        if match:
-            reference = {"early": float(match.group(1)), "late": float(match.group(2))}
         match = DELAY.match(line)
         if not match:
             continue
@@ -161,6 +163,11 @@ def sdc_budgets(path):
                 raise CheckError(f"{path}: unparsed target {target}")
             patterns = tuple(inner.group(1).split())
         budgets[(patterns, direction, clock, side)] = float(budget) if budget is not None else float(value)
+    # The reference arrival is stated in a comment that may run over several lines.
+    comments = " ".join(line[1:].strip() for line in Path(path).read_text().splitlines() if line.startswith("#"))
+    match = re.search(r"([\d.]+) ps early and ([\d.]+) ps late", comments)
+    if match:
+        reference = {"early": float(match.group(1)), "late": float(match.group(2))}
     return budgets, reference
 
 
