@@ -87,7 +87,7 @@ The supply pins are straps on M9 that run the height of the block, from y = 1.07
 
 Straps of one net stand 21.6 um apart, and each ``VSS`` strap stands 2.6 um west of a ``VDD`` strap. The chip connects them from above, through V9 to its pad layer, over the whole height of each strap. M9 is fully obstructed, so no chip strap on M9 can cross the block.
 
-The static drop inside the block, from its M9 straps to the cells, is budgeted at 3% of the supply, 1.0% in each tile and 2.0% in the top (*Essence-BF plan*, section Budgets). The chip's own drop up to the straps must come on top of that. Sign-off measures the block's share with every strap held at the supply, and each SRAM taken at 3.5 mW. The SRAM power is an estimate (see SRAM model). The top's VSS drop is open at 2.26% against its 2.0% (the README, section Status).
+The static drop inside the block, from its M9 straps to the cells, is budgeted at 3% of the supply, 1.0% in each tile and 2.0% in the top (*Essence-BF plan*, section Budgets). The chip's own drop up to the straps must come on top of that. Sign-off measures the block's share with every strap held at the supply, and each SRAM taken at 3.5 mW. The SRAM power is an estimate (see SRAM model). The sign-off puts the top's worst drop at 1.34% on VDD and 1.39% on VSS (the README, section Targets and results).
 
 Clocks
 ------
@@ -97,7 +97,7 @@ Clocks
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The timing views give the insertion delay of ``clk`` as its clock-tree arcs (early and late), and the forwarded clock as an arc from ``clk`` to ``axi_clk_out``. The table gives them for a rising ``clk`` with 20 ps of transition at the pin, the arc to ``axi_clk_out`` with 1.0 fF on that pin, read between the loads of its table. The last two columns give the clock arrival that the stand-alone constraints take as the reference of the port budgets (below): the register nearest the mean arrival of ``clk`` over the top's own registers, with a BUFx4 driving ``clk``.
+The timing views give the insertion delay of ``clk`` as its clock-tree arcs (early and late), and the forwarded clock as an arc from ``clk`` to ``axi_clk_out``. The table gives them for a rising ``clk`` with 20 ps of transition at the pin, the arc to ``axi_clk_out`` with 4.0 fF on that pin, the load that the constraints put on every output, read between the loads of its table. The last two columns give the clock arrival that the stand-alone constraints take as the reference of the port budgets (below): the register nearest the mean arrival of ``clk`` over the top's own registers, with a BUFx4 driving ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -110,26 +110,26 @@ The timing views give the insertion delay of ``clk`` as its clock-tree arcs (ear
      - reference arrival, early (ps)
      - reference arrival, late (ps)
    * - SS
-     - 295.3
-     - 359.5
-     - 320.4
-     - 332.4
-     - 309.9
-     - 356.4
+     - 291.9
+     - 354.0
+     - 321.5
+     - 333.8
+     - 307.6
+     - 352.6
    * - TT
-     - 234.7
-     - 286.5
-     - 238.4
-     - 246.9
-     - 242.8
-     - 278.7
+     - 231.8
+     - 280.9
+     - 238.9
+     - 247.3
+     - 239.7
+     - 274.2
    * - FF
-     - 194.2
-     - 247.8
+     - 192.2
+     - 242.3
      - 195.3
-     - 201.5
-     - 209.4
-     - 239.5
+     - 201.6
+     - 206.4
+     - 235.5
 
 The tiles' own trees hang below the top's tree, and the views count them in.
 
@@ -197,7 +197,7 @@ Timing the block by its views
 The Liberty views were written one corner a session, from the final layout's parasitics, with the constraints above and no port drivers. Read by OpenSTA inside a wrapper, the SS view gives every ``clk`` port the slack of flat timing of both levels' netlists within 2 ps (the check allows 3 ps). Three things differ from the netlist:
 
 * The view relates every arc to ``clk``, the AXI4-Lite slave's registers included, though they take every second ``clk`` edge only. A chip that times the block by its views gives a transfer between ``clk`` and ``axi_clk_out`` two ``clk`` periods (``set_multicycle_path -setup 2`` with ``-hold 1``, ``-end`` into the block and ``-start`` out of it), as ``scripts/black_box_setup.py`` writes it for the check.
-* The view loses the clock path that the AXI4-Lite registers share with ``axi_clk_out`` inside the block, a reconvergence credit of 41.2 ps at SS. At SS the view is up to 50.7 ps pessimistic at those ports (hold at ``s_axi_arvalid``), so about 10 ps more than that credit, which the hand-off check reports as a miss. It is never optimistic there.
+* The view loses the clock path that the AXI4-Lite registers share with ``axi_clk_out`` inside the block, a reconvergence credit of 41.0 ps at SS, and is that much pessimistic at those ports; the hand-off check finds it within 3 ps of that (42.3 ps at ``s_axi_wready``, setup). The views time each input of a gate on its own, as OpenSTA does. The router that built the block times inputs of a gate that carry one signal as switching together, and so reads hold at ``s_axi_arvalid``, ``s_axi_bready``, ``s_axi_rready`` and ``s_axi_wvalid`` 6 to 10 ps earlier than the views give it (measured on the release 1.0 layout); those ports have over 100 ps of hold slack in flat timing at SS.
 * Each input is one lumped capacitance in the view, where flat timing sees the wire's resistance shield part of it. With a BUFx4 driving every input, the view reads up to 20 ps late at ``scan_in[1]`` and up to 8 ps late at ``ring_in_*``, whose wires inside the block are long. This is pessimistic for setup and optimistic for hold, so the chip should keep 20 ps of hold margin at those inputs or time them on the netlist.
 
 The comparison applies the constraints' 5% derates to the view's arcs as to the netlist's cells, and the two agree, so the chip derates the block like any cell. Each arc comes twice, the early one in the group that has an ``sdf_cond``, and a timer takes the smaller for hold and the larger for setup.
