@@ -24,7 +24,8 @@ source flow/top/report.tcl
 
 # REPAIR
 # Slew and load limits first, on the routed wires. Then setup and hold, with no cell moved for
-# timing and the test controls held at 0; setup aims 10 ps over, for what rerouting takes back.
+# timing and the test controls held at 0; setup aims 10 ps over, for what rerouting takes back,
+# and hold eco_hold_margin over.
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 foreach layer $pin_free_layers {
   set_global_routing_layer_adjustment $layer 0.0
@@ -38,7 +39,7 @@ set_case_analysis 0 $test_controls
 repair_timing_in_place -setup -unplaced -setup_margin 10
 # A weak driver on a long wire gets a buffer beside it, where the repair prices one above its gain.
 buffer_slow_drivers 10 $slow_driver_slew $slow_driver_buffer [file tail $::env(OUT)]_slow_driver
-repair_timing_in_place -hold -unplaced -hold_margin 8 -missed_only
+repair_timing_in_place -hold -unplaced -hold_margin $eco_hold_margin -missed_only
 unset_case_analysis $test_controls
 legalize_changed [snapshot_masters $before]
 

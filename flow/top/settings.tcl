@@ -59,6 +59,10 @@ set clock_layers M4-M7
 set place_density 0.72
 
 # ECO
+# Flat timing of both levels counts the tiles' registers into the mean clock arrival that the port budgets
+# start from, which puts it 11 ps earlier at FF than the top's own registers do; with 8 ps of hold in hand
+# the ring inputs missed hold by up to 2.5 ps there. The ECO keeps twice the flow's 8 ps.
+set eco_hold_margin 16                    ;# ps
 set slow_driver_slew 120                  ;# ps; a driver on a late path with an edge this slow gets a buffer beside it
 set slow_driver_buffer BUFx4f_ASAP7_75t_SL
 
