@@ -110,26 +110,26 @@ The timing views give the insertion delay of ``clk`` as its clock-tree arcs (ear
      - reference arrival, early (ps)
      - reference arrival, late (ps)
    * - SS
-     - 291.9
-     - 354.0
-     - 321.5
-     - 333.8
-     - 307.6
-     - 352.6
+     - 292.2
+     - 352.9
+     - 321.2
+     - 333.4
+     - 306.9
+     - 351.7
    * - TT
-     - 231.8
-     - 280.9
-     - 238.9
-     - 247.3
-     - 239.7
-     - 274.2
+     - 232.1
+     - 279.9
+     - 238.7
+     - 247.1
+     - 239.2
+     - 273.5
    * - FF
-     - 192.2
-     - 242.3
-     - 195.3
-     - 201.6
-     - 206.4
-     - 235.5
+     - 192.1
+     - 241.5
+     - 195.2
+     - 201.5
+     - 205.6
+     - 234.6
 
 The tiles' own trees hang below the top's tree, and the views count them in.
 

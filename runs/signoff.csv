@@ -15,16 +15,16 @@ bf_tile,timed_endpoints,14974
 bf_tile,wire_length_um,106511
 essence_bf,bench_latency_cycles,10
 essence_bf,bench_throughput_permille,1000
-essence_bf,cell_area_um2,4193.56
+essence_bf,cell_area_um2,4196.75
 essence_bf,core_area_um2,58466.2
 essence_bf,die_area_um2,59510.4
 essence_bf,excepted_endpoints,8
 essence_bf,exceptions,8
-essence_bf,hold_slack_ns,0.005713
+essence_bf,hold_slack_ns,0.010315
 essence_bf,max_delays_ns,0.709
 essence_bf,period_ns,0.709
-essence_bf,power_mw,150.956
-essence_bf,setup_slack_ns,0.010587
+essence_bf,power_mw,150.976
+essence_bf,setup_slack_ns,0.010082
 essence_bf,synth_cells,20914
 essence_bf,timed_endpoints,25298
-essence_bf,wire_length_um,387586
+essence_bf,wire_length_um,387875

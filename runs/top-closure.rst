@@ -190,6 +190,23 @@ tracks) and ended with 497 tracks over at the first route; that variant was drop
 south-edge ports to the west edge beside their logic would clear the corner, but the plan puts them
 on the south edge, so it was not run.
 
+Hold in flat timing
+-------------------
+
+On the layout of attempt 9 the project's flat timing of both netlists (``make flat-timing``) failed
+hold at FF by up to 2.5 ps on four ring inputs, ``ring_in_i[105]`` to
+``u_ring_input.input_data[105]`` the worst, where the sign-off of the top alone gave +5.7 ps. The
+port budgets count from the register nearest the mean clock arrival, and in a flat session that
+mean takes in the tiles' registers too: the reference arrived at 195.3 ps there against 206.4 ps for
+the top's own registers, so every input's early edge came 11 ps sooner. The ECO kept 8 ps of hold.
+It now keeps 16 ps (commit 49d6158), which pads some 28 more ends, and flat timing passes::
+
+   PASS flat.func_ss.setup               WNS      3.0 ps  TNS        0.0 ps  (0 of 67883 endpoints below 0)
+   PASS flat.func_ff.hold                WNS      5.3 ps  TNS        0.0 ps  (0 of 67881 endpoints below 0)
+   PASS flat.shift_ff.hold               WNS      5.3 ps  TNS        0.0 ps  (0 of 67881 endpoints below 0)
+
+The flow's final setup at SS is +9.3 ps, hold at FF +16.2 ps.
+
 What stays open
 ---------------
 
