@@ -1,11 +1,11 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of Essence-BF is commit 8e02e7d. Its layouts, the sign-off runs of both levels, the
-equivalence proofs, the hand-off views, the project's own reports and the scan shift simulations come
-from one run of ``make signoff`` on a clean checkout of commit e6b9892, with an empty build folder and
-8 threads. Commit 8e02e7d differs from e6b9892 only in the hand-off checks and the documents, and its
-``make handoff`` on that build rebuilt no layout and reran the read-back checks (runs/release-1.0.rst).
+Release 1.1 of Essence-BF is the commit that adds this text. Its layouts, the sign-off runs of both
+levels, the equivalence proofs, the hand-off views, the project's own reports and the scan shift
+simulations come from one run of ``make signoff`` on a clean checkout of commit 9be14e1, with an
+empty build folder and 8 threads. The release commit differs from 9be14e1 only in the documents
+(runs/release-1.1.rst).
 
 Verdicts
 --------
@@ -20,24 +20,30 @@ Verdicts
      - SIGNOFF PASS
      - none
    * - ``essence_bf``
-     - SIGNOFF OPEN
-     - static drop of VSS, 2.26% against the top's 2.0% share of the 3% budget
+     - SIGNOFF PASS
+     - none
 
-Because the top is not signed off, ``signoff run --release`` was not run on it. The top's setup
-(+10.4 ps at SS) and hold (+7.5 ps at FF) pass, and so does flat timing of both levels in every
-mode and corner.
+RELEASE_BARS
+
+Changes since release 1.0
+-------------------------
+
+* The top's supply grid has one more M8 pair along the band's north edge, four M5 pairs over every
+  SRAM and three M4 VSS tracks along the south strip. The VSS drop fell from 2.26% to 1.41%
+  (runs/top-power.rst).
+* Each ECO round buffers the slow drivers on late paths, which the setup repair left alone, and keeps
+  16 ps of hold, so that flat timing of both levels passes at the ports (runs/top-closure.rst).
+* Global routing keeps no reserve on M6, which reaches no cell pin: the overflow of the route that
+  detailed routing starts from fell from 450 to 138 tracks, and the flow check now reports it.
+* The top's timing views time each gate input on its own, as OpenSTA does, and give flat timing
+  back within 3 ps beyond the reconvergence credit at every port. The integration notes read the
+  forwarded clock at the outputs' 4 fF.
 
 Open items
 ----------
 
-* The VSS drop of the top, at the north edge of the east band (signoff/pending). The drop stacked at
-  a tile's supply pins is 0.73% at worst against 3%. A grid that passed both rails cost 58.6 ps of
-  setup on the rerouted top and is not in this release (runs/top-power.rst).
-* The hand-off's read-back check finds the top's SS view up to 50.7 ps pessimistic for hold at the
-  AXI4-Lite inputs (``s_axi_arvalid``), about 10 ps more than the 41.2 ps clock reconvergence credit
-  that a view cannot give back. The view is never optimistic there (signoff/pending).
-* Global routing of the top ends with overflow in the mid channel, which the detailed router clears
-  (runs/top-closure.rst).
+* Global routing of the top ends with 138 tracks of overflow on M2 and M4, in the mid channel and at
+  the south-west ports, which the detailed router clears (signoff/pending, runs/top-closure.rst).
 * The SRAM has a typical view only. Timing, power and drop on its paths are estimates, and the
   top's Liberty views say so.
 
@@ -48,3 +54,10 @@ Hand-off
 merged and the SRAM as a black box), abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, the
 stand-alone constraints of both modes at each corner, and the latency and stage-balance reports.
 *Essence-BF integration notes* describe their use.
+
+Release 1.0
+-----------
+
+Release 1.0 was commit 8e02e7d, built by ``make signoff`` on a clean checkout of e6b9892. The tile
+signed off; the top was SIGNOFF OPEN on its VSS drop, 2.26% against its 2.0% share
+(runs/release-1.0.rst).

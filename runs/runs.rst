@@ -296,3 +296,13 @@ One row per run that decided something; each has a record beside this table. Sla
      - 138
      - 0
      - 4,194
+   * - top-closure, 16 ps of hold in the ECO
+     - top
+     - 49d6158
+     - sign-off, PASS
+     - +10.1
+     - 0
+     - +10.3
+     - 138
+     - 0
+     - 4,197

@@ -92,7 +92,7 @@ def main():
                     item("global_route", False, f"{args.congestion}:{number}: unparsed line '{line}'")
                     return 1
             item("global_route", edges == 0,
-                 f"{edges} gcell edges over the global router's capacity, by {tracks} tracks in all")
+                 f"{edges} places over the global router's capacity in its congestion report, by {tracks} tracks in all")
     return 1 if failed else 0
 
 
