@@ -87,7 +87,7 @@ The supply pins are straps on M9 that run the height of the block, from y = 1.07
 
 Straps of one net stand 21.6 um apart, and each ``VSS`` strap stands 2.6 um west of a ``VDD`` strap. The chip connects them from above, through V9 to its pad layer, over the whole height of each strap. M9 is fully obstructed, so no chip strap on M9 can cross the block.
 
-The static drop inside the block, from its M9 straps to the cells, is budgeted at 3% of the supply, 1.0% in each tile and 2.0% in the top (*Essence-BF plan*, section Budgets). The chip's own drop up to the straps must come on top of that. Sign-off measures the block's share with every strap held at the supply, and each SRAM taken at 3.5 mW. The SRAM power is an estimate (see SRAM model). The sign-off puts the top's worst drop at 1.34% on VDD and 1.39% on VSS (the README, section Targets and results).
+The static drop inside the block, from its M9 straps to the cells, is budgeted at 3% of the supply, 1.0% in each tile and 2.0% in the top (*Essence-BF plan*, section Budgets). The chip's own drop up to the straps must come on top of that. Sign-off measures the block's share with every strap held at the supply, and each SRAM taken at 3.5 mW. The SRAM power is an estimate (see SRAM model). The sign-off puts the top's worst drop at 1.35% on VDD and 1.41% on VSS (the README, section Targets and results).
 
 Clocks
 ------

@@ -4,8 +4,8 @@ Release 1.1
 Release 1.1 of Essence-BF is the commit that adds this text. Its layouts, the sign-off runs of both
 levels, the equivalence proofs, the hand-off views, the project's own reports and the scan shift
 simulations come from one run of ``make signoff`` on a clean checkout of commit 9be14e1, with an
-empty build folder and 8 threads. The release commit differs from 9be14e1 only in the documents
-(runs/release-1.1.rst).
+empty build folder and 8 threads. The release commit differs from 9be14e1 only in the documents and in the wording of one
+message of the flow check, which no build step reads (runs/release-1.1.rst).
 
 Verdicts
 --------
@@ -23,7 +23,10 @@ Verdicts
      - SIGNOFF PASS
      - none
 
-RELEASE_BARS
+``signoff run --release``, whose bars leave nothing open, gave SIGNOFF PASS at both levels on the
+working build of 9be14e1, whose final DEFs are identical to those of the release run (``bf_tile``:
+28 checks passed, ``essence_bf``: 30, the lock check among them). The top's setup is +10.1 ps at SS
+and its hold +10.3 ps at FF; flat timing of both levels passes in every mode and corner.
 
 Changes since release 1.0
 -------------------------

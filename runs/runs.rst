@@ -306,3 +306,23 @@ One row per run that decided something; each has a record beside this table. Sla
      - 138
      - 0
      - 4,197
+   * - release-1.1, make signoff from a clean checkout
+     - tile
+     - 9be14e1
+     - sign-off, PASS (and --release)
+     - +17.0
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 3,686
+   * - release-1.1, make signoff from a clean checkout
+     - top
+     - 9be14e1
+     - sign-off, PASS (and --release)
+     - +10.1
+     - 0
+     - +10.3
+     - 138
+     - 0
+     - 4,197
