@@ -23,7 +23,8 @@ TOP_PLACED_DEF ?= $(TOP_DIR)/place/essence_bf.def
 tile_final = $(and $(wildcard $(TILE_FINAL_NETLIST)),$(wildcard $(TILE_FINAL_SPEF)))
 top_final = $(and $(wildcard $(TOP_FINAL_NETLIST)),$(wildcard $(TOP_FINAL_SPEF)))
 
-REPORT_TARGETS = latency-report stage-balance flat-timing slvt-share four-state-reset clock-report tile-supply-drop
+REPORT_TARGETS = latency-report stage-balance flat-timing slvt-share four-state-reset clock-report tile-supply-drop \
+  power-report
 REPORT_FAULTS = $(addsuffix -fault,$(REPORT_TARGETS))
 
 .PHONY: reports report-faults $(REPORT_TARGETS) $(REPORT_FAULTS)
@@ -138,3 +139,33 @@ tile-supply-drop-fault:
 	  echo "tile-supply-drop-fault: the report passed a bad input"; exit 1; fi
 	test $$(grep -cE '^FAIL  stack\.u_tile_[04]\.VDD ' $(REPORT_FAULT_DIR)/tile_supply_drop.log) -eq 2
 	grep '^FAIL' $(REPORT_FAULT_DIR)/tile_supply_drop.log
+
+# POWER BREAKDOWN
+# Each level's power by kind of cell and by unit, from the instance table that its sign-off run
+# wrote, with the run's slack, cell count and area. The top's figure counts each tile at the tile
+# run's power and each SRAM with the limits' own addition.
+TILE_SIGNOFF_RUN ?= $(BUILD)/signoff/bf_tile
+POWER_REPORT = $(PYTHON) scripts/power_report.py
+
+power-report:
+	@status=0; \
+	$(POWER_REPORT) --level bf_tile --run $(TILE_SIGNOFF_RUN) --def $(TILE_FINAL_DEF) \
+	  --out $(REPORT_DIR)/power_bf_tile.txt || status=1; \
+	$(POWER_REPORT) --level essence_bf --run $(TOP_SIGNOFF_RUN) --def $(TOP_FINAL_DEF) \
+	  --sub-level bf_tile=$(TILE_SIGNOFF_REPORT) --limits signoff/essence_bf.limits.toml \
+	  --out $(REPORT_DIR)/power_essence_bf.txt || status=1; \
+	exit $$status
+
+# A tile run whose instance table ends in a cut line, and one that lacks a register.
+POWER_FAULT_CASE = tests/cases/power_report
+
+power-report-fault:
+	mkdir -p $(REPORT_FAULT_DIR)
+	for run in cut_line short_list; do \
+	  if $(POWER_REPORT) --level bf_tile --run $(POWER_FAULT_CASE)/$$run --def $(POWER_FAULT_CASE)/bf_tile.def \
+	    --out $(REPORT_FAULT_DIR)/power_$$run.txt > $(REPORT_FAULT_DIR)/power_$$run.log; then \
+	    echo "power-report-fault: the report passed $$run"; exit 1; fi; \
+	done
+	grep -q '^FAIL power\.bf_tile\.inputs .*unparsed line' $(REPORT_FAULT_DIR)/power_cut_line.log
+	grep -q '^FAIL power\.bf_tile\.total ' $(REPORT_FAULT_DIR)/power_short_list.log
+	grep -h '^FAIL' $(REPORT_FAULT_DIR)/power_cut_line.log $(REPORT_FAULT_DIR)/power_short_list.log
