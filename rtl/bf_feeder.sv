@@ -46,11 +46,18 @@ module bf_feeder (
   assign column_select = 4'b0001 << bus_antenna[1:0];
 
   // R1 LANE REGISTERS
+  // The sample fields load only with a valid channel. Idle beats carry no data, and holding the
+  // lanes keeps them from toggling the tiles' multipliers and the column adders.
   for (genvar row = 0; row < 2; row++) begin : g_row
     always_ff @(posedge clock) begin
-      lane_i[row] <= smp_i[32*row +: 32];
-      lane_q[row] <= smp_q[32*row +: 32];
-      lane_frame_start[row] <= smp_frame_start;
+      if (smp_valid) begin
+        lane_i[row] <= smp_i[32*row +: 32];
+        lane_q[row] <= smp_q[32*row +: 32];
+        lane_frame_start[row] <= smp_frame_start;
+      end
+    end
+
+    always_ff @(posedge clock) begin
       lane_apply_hold[row] <= apply_hold;
       lane_reg_select[row] <= column_select;
       lane_reg_address[row] <= bus_address;
@@ -73,7 +80,9 @@ module bf_feeder (
 
   // R1 CONTROL PIPELINE
   always_ff @(posedge clock) begin
-    channel_index <= smp_channel;
+    if (smp_valid) begin
+      channel_index <= smp_channel;
+    end
   end
 
   always_ff @(posedge clock) begin

@@ -33,9 +33,12 @@ module bf_ring_input (
   logic         pair_arriving;
 
   // INPUT REGISTER
+  // Loaded only with a valid channel, so that idle beats do not toggle the pairing registers' inputs.
   always_ff @(posedge clock) begin
-    input_channel <= ring_in_channel;
-    input_data <= {ring_in_q, ring_in_i};
+    if (ring_in_valid) begin
+      input_channel <= ring_in_channel;
+      input_data <= {ring_in_q, ring_in_i};
+    end
   end
 
   always_ff @(posedge clock) begin
