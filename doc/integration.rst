@@ -187,7 +187,7 @@ The block needs its inputs by, and gives its outputs after, the delays below. A 
      - 320
      - 0
 
-With the AXI4-Lite budgets, the master's outputs, launched at a rising edge of ``axi_clk_out``, must reach our pins within 710 ps and must not change before that edge at our pins. Our outputs reach the pins within 708 ps of the edge, which leaves 710 ps for the wire and the master's setup. ``rst_n`` and ``s_axi_aresetn`` are asynchronous and have no budget. Their wire is held within one ``clk`` period (709 ps, clock latency left out), and they have no hold check.
+With the AXI4-Lite budgets, the master's outputs, launched at a rising edge of ``axi_clk_out``, must reach the block's pins within 710 ps and must not change before that edge at the block's pins. The block's outputs reach the pins within 708 ps of the edge, which leaves 710 ps for the wire and the master's setup. ``rst_n`` and ``s_axi_aresetn`` are asynchronous and have no budget. Their wire is held within one ``clk`` period (709 ps, clock latency left out), and they have no hold check.
 
 The stand-alone constraints of the hand-off write each ``clk`` budget as a plain number from the ``clk`` port, with the late reference arrival added to a maximum and the early one to a minimum (subtracted at outputs), one file per mode and corner. Timed on the block's netlist and parasitics, they give every port exactly the slack of the constraints they were written from.
 
@@ -226,7 +226,7 @@ Every other block sets ``upstream_enable`` = 1 once its upstream block is runnin
 Steering updates
 ~~~~~~~~~~~~~~~~
 
-A steering update that spans several antennas must reach all of them at one frame start. We set ``apply_hold`` = 1, write the tracking registers, and clear ``apply_hold``. The writes are applied together at the next frame start, and apply_waiting in the status register shows when that has happened. A single register can be written without the hold, and it is applied at the next frame start.
+A steering update that spans several antennas must reach all of them at one frame start. The host sets ``apply_hold`` = 1, writes the tracking registers, and clears ``apply_hold``. The writes are applied together at the next frame start, and apply_waiting in the status register shows when that has happened. A single register can be written without the hold, and it is applied at the next frame start.
 
 Status
 ~~~~~~

@@ -35,7 +35,7 @@ Levels and names
 
 Synthesized figures are from runs/first-synthesis.rst (commit 8a78d42). The tile's placed cells are from runs/tile-signoff.rst (commit baae8ab) and the top's are rounded from its placement at the same commit, whose utilization runs/top-placement.rst records. The first estimate was 37,000 cells a tile and 28,000 at the top.
 
-* Beams per tile is the parameter ``BEAMS`` of ``bf_tile``, default 8, range 5 to 8. It is set once in the RTL and never overridden at an instance. It was to be set to the value that comes nearest to the estimate of 325,000 placed cells for the eight tiles and the top together. With eight beams the block places about 8 x 26,954 + 25,000 = 241,000 cells, and every smaller value moves the total further below the estimate, so ``BEAMS`` stays at 8, the top of its range. We add no logic to reach a size. The top's ring ports are eight beams wide whatever ``BEAMS`` is.
+* Beams per tile is the parameter ``BEAMS`` of ``bf_tile``, default 8, range 5 to 8. It is set once in the RTL and never overridden at an instance. It was to be set to the value that comes nearest to the estimate of 325,000 placed cells for the eight tiles and the top together. With eight beams the block places about 8 x 26,954 + 25,000 = 241,000 cells, and every smaller value moves the total further below the estimate, so ``BEAMS`` stays at 8, the top of its range. No logic is added to reach a size. The top's ring ports are eight beams wide whatever ``BEAMS`` is.
 * Three wrappers hold every kit cell and macro: ``clock_gate`` (the ICG with test enable), ``sync_cell`` (two-flop synchronizer) and ``ring_bank`` (one ``fakeram_256x128``). No other module instantiates a kit cell.
 * Modes are ``func`` and ``shift``. Clocks are ``clk`` (port), ``axi_clk`` (generated at the top) and ``axi_clk_out`` (generated on its output port).
 
@@ -156,7 +156,7 @@ The stage-balance report measures these definitions:
 * The balance is the largest minus the smallest of the nine stage slacks, R1->R2 to R9->R10. The limit is 50 ps.
 * The input paths (pin->R1) and the output paths (R10->pin) are reported apart and are not in the balance. So are the register bus (shadow writes, read replies), the AXI4-Lite slave, the register port and the ring input registers.
 
-The report maps registers to ranks from the RTL hierarchy and register names, by a table kept beside the script. We balance stages by moving logic between ranks and by recovering area and Vt where a stage has slack, never by adding ranks.
+The report maps registers to ranks from the RTL hierarchy and register names, by a table kept beside the script. Stages are balanced by moving logic between ranks and by recovering area and Vt where a stage has slack, never by adding ranks.
 
 Port budgets
 ------------
@@ -195,7 +195,7 @@ The external delays are the specification's limits. The internal figure is what 
      - input and output 710 ps
      - about 660 ps in and 690 ps out, less and more the clock offset d below
 
-The AXI4-Lite delays count from the ``axi_clk_out`` pin, with a period of 1,418 ps. Let d be the arrival of ``axi_clk_out`` at its pin minus the arrival of ``axi_clk`` at the slave's registers. Setup of the inputs loses d and setup of the outputs gains it. Hold is checked at every port with a minimum external delay of 0 ps, so input hold needs d above about -15 ps and output hold needs d below about 50 ps (clock-to-output plus wire, less the hold uncertainty). We drive ``axi_clk_out`` from the divider's gate through a short buffer chain beside the slave to keep d in that window.
+The AXI4-Lite delays count from the ``axi_clk_out`` pin, with a period of 1,418 ps. Let d be the arrival of ``axi_clk_out`` at its pin minus the arrival of ``axi_clk`` at the slave's registers. Setup of the inputs loses d and setup of the outputs gains it. Hold is checked at every port with a minimum external delay of 0 ps, so input hold needs d above about -15 ps and output hold needs d below about 50 ps (clock-to-output plus wire, less the hold uncertainty). ``axi_clk_out`` is driven from the divider's gate through a short buffer chain beside the slave to keep d in that window.
 
 Tile
 ~~~~
@@ -274,7 +274,7 @@ The tile's area is the cell area of its scan netlist, grown by the clock tree an
 
 The growth of 9% was measured from the scan netlist to the first routed tile, which reached 69.9% in an outline sized for 12% growth (runs/tile-signoff.rst, commit e30825d). The outline takes an even number of whole rows (0.270 um) and whole sites (0.054 um). Its aspect follows from the die's 1.4:1, which gives a tile width of 0.7 h - 11.59 um for a tile height h. The result is 54.918 x 95.040 um (1,017 sites x 352 rows), and the routed tile reaches 71.2% (runs/tile-signoff.rst, commit baae8ab).
 
-The tile's solution takes the die's fixed terms from the first estimate (a 5 um west column and strips of two rows) and expects a die of 284.3 x 203.2 um. The die came out slightly wider (below), at 1.41:1, and we keep the tile as it is.
+The tile's solution takes the die's fixed terms from the first estimate (a 5 um west column and strips of two rows) and expects a die of 284.3 x 203.2 um. The die came out slightly wider (below), at 1.41:1, and the tile is kept as it is.
 
 Die
 ~~~
@@ -347,7 +347,7 @@ Top utilization is the top's standard-cell area, taps included, over the core le
 
    U_top = (A_cells x 1.12 + A_taps) / A_free
 
-The floorplan takes A_cells = 3,429.2 um^2 and A_taps = 94.7 um^2 over A_free = 6,562.2 um^2, which gives 60.0% once the cells have grown by 12%. They grew by 22% instead, through the scan stitching, the clock tree, the port buffers and the repairs, and the final top reaches 66.5% (4,365 of 6,562 um^2 with cells and taps) against the target of 66% (floorplan check on the final DEF of release 1.0, commit e6b9892). The die grew from the first estimate's because the west column and the band widening had to carry more wire than their logic needs, so we keep the outline and the 66% holds at the finished top.
+The floorplan takes A_cells = 3,429.2 um^2 and A_taps = 94.7 um^2 over A_free = 6,562.2 um^2, which gives 60.0% once the cells have grown by 12%. They grew by 22% instead, through the scan stitching, the clock tree, the port buffers and the repairs, and the final top reaches 66.5% (4,365 of 6,562 um^2 with cells and taps) against the target of 66% (floorplan check on the final DEF of release 1.0, commit e6b9892). The die grew from the first estimate's because the west column and the band widening had to carry more wire than their logic needs, so the outline is kept and the 66% holds at the finished top.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -419,4 +419,4 @@ The first plan fed the tiles from the north and south strips. The feeder's colum
 * With strips that wide, the top's placeable area was about twice its cell area, so the top could not reach 66%.
 * ``apply_hold`` was taken from the control register when a column saw its frame start. A change of ``apply_hold`` between the frame starts of two columns applied a steering update in some antennas and not in others.
 
-We now pass the lane through the tiles. The column delay is the lane register in each tile, ``apply_hold`` travels in the lane beside the samples, and the strips shrink to a few rows (4 in the floorplan, since the row cutter drops strips of two rows). The feeder, the AXI4-Lite slave, the register port and the synchronizers move to the west column. The lane and the read reply add about 150 flops to each tile.
+The lane now passes through the tiles. The column delay is the lane register in each tile, ``apply_hold`` travels in the lane beside the samples, and the strips shrink to a few rows (4 in the floorplan, since the row cutter drops strips of two rows). The feeder, the AXI4-Lite slave, the register port and the synchronizers move to the west column. The lane and the read reply add about 150 flops to each tile.

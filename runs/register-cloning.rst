@@ -1,7 +1,7 @@
 Register cloning
 ================
 
-Each bit of the tile's R3 sample register (``sample_i_weight``, ``sample_q_weight``) feeds the multipliers of all eight beams, which stand side by side along the product edge. We added a step to the tile's placement that clones such registers after global placement. It takes out a register's buffer and inverter tree, splits the loads by k-means on their places, puts one copy at the centroid of each share and names it after the original (``sample_q_weight[1]$_DFF_P__clone1``). The copies are scan flops placed before the scan stitch, so the chains take them in. We ran the tile to its final stage twice with the step on, and both times it came out slower at sign-off than the tile without copies. The flow therefore keeps the step but names no register for it, and the tile's final netlist is again the one signed off.
+Each bit of the tile's R3 sample register (``sample_i_weight``, ``sample_q_weight``) feeds the multipliers of all eight beams, which stand side by side along the product edge. A step was added to the tile's placement that clones such registers after global placement. It takes out a register's buffer and inverter tree, splits the loads by k-means on their places, puts one copy at the centroid of each share and names it after the original (``sample_q_weight[1]$_DFF_P__clone1``). The copies are scan flops placed before the scan stitch, so the chains take them in. The tile was run to its final stage twice with the step on, and both times it came out slower at sign-off than the tile without copies. The flow therefore keeps the step but names no register for it, and the tile's final netlist is again the one signed off.
 
 Which registers drive the high fan-out nets
 -------------------------------------------
@@ -27,7 +27,7 @@ The copies ended with 34 to 80 ps of slack, while seven of the ten originals kep
 
 The loads that limit these paths are a few recoding gates whose outputs all beams share. They stand beside the register, go with the share nearest to it, and keep their own fan-out of 27 to 47 loads, which no register copy splits. The copies only relieve the loads that were not critical. In both runs the repairs of the later stages then spent their slack elsewhere. The flow's worst path, from the end of scan chain 1 (``pending[0]`` of beam 3) to ``scan_out[1]``, lost 6 and 10 ps. In the first run its flop's clock edge came slower out of the rebuilt tree (32.7 against 22.8 ps of slew), and in the second run the sign-off's worst path moved to beam 0's slope loop.
 
-We keep the step and its reports (fan-out, loads past the repeaters, half-perimeter and slack of each sample register, at global placement, at the end of placement and at the final stage) and clone nothing. The tile is built as before.
+The step and its reports (fan-out, loads past the repeaters, half-perimeter and slack of each sample register, at global placement, at the end of placement and at the final stage) are kept, and nothing is cloned. The tile is built as before.
 
 Results
 -------

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-We ran ``make signoff THREADS=8`` on a clean checkout of commit e6b9892, with an empty build folder
+``make signoff THREADS=8`` was run on a clean checkout of commit e6b9892, with an empty build folder
 and an empty HOME, on the 15-core machine. It took 62 minutes. Every step ran, and the target
 failed at the end on one step, the hand-off's read-back checks (see below). Release 1.0 is commit
 8e02e7d, which differs from e6b9892 only in the hand-off checks and the documents, so its RTL,

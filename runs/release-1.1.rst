@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-We ran ``make signoff THREADS=8`` on a clean checkout of commit 9be14e1, with an empty build folder
+``make signoff THREADS=8`` was run on a clean checkout of commit 9be14e1, with an empty build folder
 and an empty HOME, on the 15-core machine. It took 43 minutes, every step ran and the target ended
 with exit 0. Both final DEFs are identical to those of the working build at the same commit, from
 which ``signoff run --release`` was run on both levels (below). Release 1.1 is the commit that adds

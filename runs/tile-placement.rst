@@ -6,7 +6,7 @@ The first placement of ``bf_tile`` (commit 8a78d42, 55.5 x 96.7 um, 8 threads) r
 * worst setup slack -29.8 ps, TNS -1,825 ps, 184 failing endpoints at SS;
 * worst paths: the slope register into the 32-bit phase add of several beams (30 gates), and the R3 sample register into the real products (fan-out to eight beams).
 
-Both are the risks the plan names. The phase loop is one 32-bit add and a mux in one cycle, and the sample register feeds every beam's multipliers. We added ``repair_timing -setup`` to the placement stage, so that the clock tree starts from a placement that meets the clock on estimated wires.
+Both are the risks the plan names. The phase loop is one 32-bit add and a mux in one cycle, and the sample register feeds every beam's multipliers. ``repair_timing -setup`` was added to the placement stage, so that the clock tree starts from a placement that meets the clock on estimated wires.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Top clock structure
 ===================
 
-The top's clock was the tree builder's stock result, about 330 ps deep, whose branches to neighbouring column adders part close to the root. On the worst setup paths (``u_column_N.sum_*`` to ``u_column_N+1.sum_*``, east along the mid channel) the launching leaf was 47 ps later than the capturing one under OCV at sign-off. We replaced it with a structure built by hand from the data flow and left the tree builder only the last levels below each tap. Every figure below was taken on the same scanned placement, so only the clock and what followed it differ.
+The top's clock was the tree builder's stock result, about 330 ps deep, whose branches to neighbouring column adders part close to the root. On the worst setup paths (``u_column_N.sum_*`` to ``u_column_N+1.sum_*``, east along the mid channel) the launching leaf was 47 ps later than the capturing one under OCV at sign-off. It was replaced with a structure built by hand from the data flow, and the tree builder was left only the last levels below each tap. Every figure below was taken on the same scanned placement, so only the clock and what followed it differ.
 
 Structure
 ---------
@@ -15,7 +15,7 @@ Structure
 Results
 -------
 
-Clock arrivals from the flow's clock report (mean over the group, and largest minus least arrival), in ps. Late is the SS corner's late arrival and early the FF corner's early one, both with placement estimates at the tree step and with the final extraction at the final step. The baseline is the lead's build at commit 40ad506; the new structure is commit 33f4d6a.
+Clock arrivals from the flow's clock report (mean over the group, and largest minus least arrival), in ps. Late is the SS corner's late arrival and early the FF corner's early one, both with placement estimates at the tree step and with the final extraction at the final step. The baseline is the build of commit 40ad506, and the new structure is the build of commit 33f4d6a.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@ Top closure
 ===========
 
 The recorded top (commit 82ac70e) missed setup at SS by 23.1 ps on 28 column-adder endpoints and
-the VSS static drop by 0.23 points. We read the worst paths again before changing anything. The
+the VSS static drop by 0.23 points. The worst paths were read again before anything was changed. The
 path from ``u_column_0.sum_q[95]`` to ``u_column_1.sum_q[110]`` showed three separate losses:
 
 * The add itself: twelve full-adder and majority stages (555 ps), a carry chain that synthesis had

@@ -89,7 +89,7 @@ The final layout's sign-off lines::
 
 Both drops pass, so the pending row of the VSS drop is removed.
 
-Setup moved with every rebuild: each grid change moves the placement, and the scan chains, which are stitched by location, follow it. Run 1, with the band's pair alone, closed to -6.6 ps. The final layout's worst path is a scan exit, from tile 7's scan output across the die to the ``scan_out[14]`` port (-40.5 ps), and the column adders follow at -32 ps (-25.1 before). The final top also has 541 more buffers and 94 um2 more cell area than before. We read the setup change as the placement's scatter rather than the grid's wires, but this was not shown. The sign-off's slack check on the final layout (``--only slack``) gives::
+Setup moved with every rebuild: each grid change moves the placement, and the scan chains, which are stitched by location, follow it. Run 1, with the band's pair alone, closed to -6.6 ps. The final layout's worst path is a scan exit, from tile 7's scan output across the die to the ``scan_out[14]`` port (-40.5 ps), and the column adders follow at -32 ps (-25.1 before). The final top also has 541 more buffers and 94 um2 more cell area than before. The setup change is put down to the placement's scatter rather than to the grid's wires, but this was not shown. The sign-off's slack check on the final layout (``--only slack``) gives::
 
     fail output_setup/func/SS: -0.019456 ns (at least 0), u_tile_7/scan_out[2] to scan_out[14]; 1 of 452 endpoints miss
     fail setup/func/SS: -0.026363 ns (at least 0), u_column_1.sum_q[100]$_DFF_P_/QN to u_column_2.sum_q[124]$_DFF_P_/D; 61 of 12197 endpoints miss, by 0.5628 ns in all
