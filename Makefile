@@ -87,6 +87,11 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
+# PICTURES
+# The layout pictures under doc/images, drawn again from the build's layouts.
+.PHONY: pictures
+pictures: picture-tile picture-routed-tile picture-top picture-routed-top
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci: check-sources signoff-function-tile signoff-function-top equiv-tile equiv-top signoff-early-tile \

@@ -354,6 +354,27 @@ Layers and power
 
 The tile routes M1 to M6 and the top M1 to M7, so the top crosses a tile only north to south on M7. M8 and M9 carry the top's power mesh, which reaches each tile's M6 straps through M7 straps and the SRAMs' M4 pins through M5 straps. The top's own cells hang on M5 straps every 5.4 um. The M8 straps run east to west at a 10.8 um pitch, so that three pairs cross the band between the SRAM rows, whose north edge had 5 to 6% of drop with one pair. One more pair, 0.8 um wide, runs half a pitch above the mesh's last pair in the band along the band's north edge, over the band alone, since the band's top rows otherwise hang on 7 um of M5 strap. The SRAM grid starts 0.12 um in from each SRAM's west edge, which puts four pairs of M5 straps over every SRAM. The mesh keeps off the south strip, where vias down to M5 would block the tiles' south pins; three one-track M4 straps of VSS run along the strip and join its VSS stubs, which were otherwise fed only between the tiles (runs/top-power.rst). Every via stack from M5 to M8 has four rows of cuts: twenty rows leave an M6 pad 1.6 um high, which breaks the largest M6 width of 0.64 um and blocks the channel's M6 tracks (runs/top-signoff.rst). The M9 straps, 21.6 um apart, are the supply pins.
 
+Pictures
+~~~~~~~~
+
+The pictures are drawn from the layouts of release 1.1, the build of commit 9be14e1, by ``make pictures``. The placed pictures show the cells and macros. The routed ones add the signal and clock wires, on M4 to M7 at the top and on M4 to M6 in the tile.
+
+.. image:: images/essence_bf_placed.png
+   :width: 480
+
+.. image:: images/essence_bf_routed.png
+   :width: 480
+
+The top after placement (``make picture-top``) and after the final stage (``make picture-routed-top``), north up.
+
+.. image:: images/bf_tile_placed.png
+   :width: 240
+
+.. image:: images/bf_tile_routed.png
+   :width: 240
+
+The tile after placement (``make picture-tile``) and after the final stage (``make picture-routed-tile``), north up, with the product pins along the north edge.
+
 Clocking
 --------
 

@@ -1,7 +1,7 @@
 # TILE FLOW
 # Synthesis of both levels, and the tile's layout from floorplan to GDS, with its views, its
-# equivalence proof and its sign-off.
-# Tool commands come from tools/tools.mk.
+# pictures, its equivalence proof and its sign-off.
+# Tool commands come from tools/tools.mk; the pictures are drawn by OpenROAD and reduced by ImageMagick.
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_DIR ?= rtl
@@ -14,7 +14,8 @@ TILE_CORNERS := ss ff tt
 
 export PLATFORM_DIR LIB_DIR THREADS
 
-.PHONY: libs synth-tile synth-top floorplan-tile place-tile cts-tile route-tile eco-tile final-tile views-tile signoff-tile
+.PHONY: libs synth-tile synth-top floorplan-tile place-tile cts-tile route-tile eco-tile final-tile views-tile signoff-tile \
+  picture-tile picture-routed-tile
 
 # LIBRARIES
 # The kit's Liberty files are unpacked into the build folder at run time.
@@ -116,6 +117,29 @@ $(TILE_DIR)/final/bf_tile.gds: $(TILE_DIR)/final/bf_tile.def flow/common/stream_
 	  $(addprefix --lef ,$(TILE_LEFS)) $(addprefix --gds ,$(TILE_CELL_GDS)) --out $@ > $(@D)/gds.log 2>&1 \
 	  || (cat $(@D)/gds.log; rm -f $@; exit 1)
 	tail -1 $(@D)/gds.log
+
+# PICTURES
+# Drawn from the placed and the final DEF, as OpenROAD can't read the router's database, at 0.1 um a
+# pixel and then reduced.
+TILE_PICTURE := doc/images/bf_tile_placed.png
+TILE_ROUTED_PICTURE := doc/images/bf_tile_routed.png
+TILE_PICTURE_WIDTH ?= 480
+
+picture-tile: $(TILE_PICTURE)
+
+$(TILE_PICTURE): $(TILE_DIR)/place/bf_tile.def flow/tile/image.tcl
+	mkdir -p $(@D)
+	IMAGE_DEF=$< IMAGE=$(TILE_DIR)/place/bf_tile_full.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/tile/image.tcl > $(TILE_DIR)/place/image.log 2>&1
+	$(IMAGEMAGICK) $(TILE_DIR)/place/bf_tile_full.png -resize $(TILE_PICTURE_WIDTH)x -strip -colors 32 $@
+
+picture-routed-tile: $(TILE_ROUTED_PICTURE)
+
+$(TILE_ROUTED_PICTURE): $(TILE_DIR)/final/bf_tile.def flow/tile/image_routed.tcl
+	mkdir -p $(@D)
+	IMAGE_DEF=$< IMAGE=$(TILE_DIR)/final/bf_tile_full.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/tile/image_routed.tcl > $(TILE_DIR)/final/image.log 2>&1
+	$(IMAGEMAGICK) $(TILE_DIR)/final/bf_tile_full.png -resize $(TILE_PICTURE_WIDTH)x -strip -colors 128 $@
 
 # VIEWS
 # Abstract and timing views of the routed tile, one corner a session. The view constraints are
