@@ -343,11 +343,11 @@ The six SRAMs (16.72 x 84 um, 269 pins on the west edge on M4, blocking M1 to M4
 Top utilization
 ~~~~~~~~~~~~~~~
 
-Top utilization is the top's standard-cell area, taps included, over the core less the tiles, the SRAMs with their pin gaps, the gaps between tiles, the kept-out edge rows and the keep-outs of the mid channel:
+Utilization is the area of the placed standard cells, taps included and fill and decap cells left out, over the free core area. The free core area is the box around the rows and macros less every macro with its halo and every hard placement blockage, which at the top leaves the core less the tiles, the SRAMs with their pin gaps, the gaps between tiles, the kept-out edge rows and the keep-outs of the mid channel. The floorplan check (``make check-floorplan``) computes it so on the final DEF of each level. The top's floorplan is sized for:
 
    U_top = (A_cells x 1.12 + A_taps) / A_free
 
-The floorplan takes A_cells = 3,429.2 um^2 and A_taps = 94.7 um^2 over A_free = 6,562.2 um^2, which gives 60.0% once the cells have grown by 12%. They grew by 22% instead, through the scan stitching, the clock tree, the port buffers and the repairs, and the final top reaches 66.5% (4,365 of 6,562 um^2 with cells and taps) against the target of 66% (floorplan check on the final DEF of release 1.0, commit e6b9892). The die grew from the first estimate's because the west column and the band widening had to carry more wire than their logic needs, so the outline is kept and the 66% holds at the finished top.
+The floorplan takes A_cells = 3,429.2 um^2 and A_taps = 94.7 um^2 over A_free = 6,562.2 um^2, which gives 60.0% once the cells have grown by 12%. They grew by 22% instead, through the scan stitching, the clock tree, the port buffers and the repairs, and the final top of release 1.1 comes within the target of 66 +-2%. The README's table of targets and results gives its figure, from the floorplan check on the final DEF of commit 9be14e1. The die grew from the first estimate's because the west column and the band widening had to carry more wire than their logic needs, so the outline is kept and the 66% holds at the finished top.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
