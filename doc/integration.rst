@@ -296,6 +296,8 @@ Hand-off contents
 
 ``make handoff`` gathers the views of both levels in ``build/handoff`` and lists them in ``contents.txt``. Only the top's files are needed to place the block. The tile's are there for those who time the block flat.
 
+``contents.txt`` tells one delivery from another. It gives the commit that the hand-off was made from and whether its tree was clean, the build folder and the dates of both final layouts, and then the sha256 of every other file of the folder, in the lines that ``sha256sum -c`` reads. It is written last and read back by ``make check-handoff-contents``.
+
 .. list-table::
    :header-rows: 1
 
@@ -317,3 +319,5 @@ Hand-off contents
      - latency in core cycles for every beam, and the worst setup slack of each stage at SS with its spread
    * - ``reports/handoff_timing.rpt``, ``reports/abstract_*.rpt``, ``reports/integration_doc.rpt``
      - the read-back checks of the views and of these notes
+   * - ``contents.txt``
+     - commit, state of its tree, build folder, dates of the final layouts, and the sha256 of every other file

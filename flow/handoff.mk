@@ -1,9 +1,9 @@
 # HAND-OFF
 # Views of both levels for chip integration, gathered in one folder: GDS, abstract, Liberty at
 # each corner, netlist, parasitics, stand-alone constraints of both modes at each corner, and the
-# latency and stage-balance reports. Each view is then read back and checked. The top's timing
-# views are written one corner a session, each with the tile's view of that corner, from
-# constraints without port drivers.
+# latency and stage-balance reports. Each view is then read back and checked, and the folder is
+# listed last with the sha256 of each file. The top's timing views are written one corner a
+# session, each with the tile's view of that corner, from constraints without port drivers.
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_CHECK_DIR = $(BUILD)/handoff_check
 TOP_CORNERS := ss ff tt
@@ -122,13 +122,27 @@ handoff-reports: $(BENCH_DIR)/workload.log
 	$(MAKE) --no-print-directory stage-balance $(HANDOFF_REPORT_LEVELS) REPORT_DIR=$(HANDOFF_DIR)/reports \
 	  STAGE_DIR=$(HANDOFF_CHECK_DIR)/stage_balance
 
+# CONTENTS
+# Written last, over every file of the folder: the commit and whether its tree was clean, the build
+# folder, the dates of both final layouts, and the sha256 of each file.
+HANDOFF_CONTENTS = $(PYTHON) scripts/handoff_contents.py
+HANDOFF_LAYOUTS = --layout bf_tile=$(TILE_DIR)/final/bf_tile.def --layout essence_bf=$(TOP_DIR)/final/essence_bf.def
+
+.PHONY: handoff-contents check-handoff-contents check-handoff-contents-fault
+
+handoff-contents:
+	$(HANDOFF_CONTENTS) write --dir $(HANDOFF_DIR) --build $(BUILD) $(HANDOFF_LAYOUTS)
+	cat $(HANDOFF_DIR)/contents.txt
+
+check-handoff-contents:
+	$(HANDOFF_CONTENTS) check --dir $(HANDOFF_DIR) --report $(HANDOFF_CHECK_DIR)/contents.rpt
+
 # Every step runs; the target fails afterwards if any failed.
-HANDOFF_STEPS = handoff-files handoff-reports check-handoff check-handoff-faults
+HANDOFF_STEPS = handoff-files handoff-reports check-handoff check-handoff-faults handoff-contents check-handoff-contents
 
 handoff:
 	@failed=""; \
 	for step in $(HANDOFF_STEPS); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
-	cd $(HANDOFF_DIR) && find . -type f | sort > contents.txt && cat contents.txt; \
 	if [ -n "$$failed" ]; then echo "handoff failed:$$failed"; exit 1; fi
 
 # CHECKS OF THE HAND-OFF
@@ -185,7 +199,8 @@ check-handoff:
 	cp $(HANDOFF_CHECK_DIR)/abstract_essence_bf.rpt $(HANDOFF_CHECK_DIR)/abstract_bf_tile.rpt $(HANDOFF_DIR)/reports/ || failed="$$failed reports"; \
 	if [ -n "$$failed" ]; then echo "check-handoff failed:$$failed"; exit 1; fi
 
-check-handoff-faults: check-handoff-timing-fault check-handoff-sdc-fault check-handoff-abstract-fault check-integration-doc-fault
+check-handoff-faults: check-handoff-timing-fault check-handoff-sdc-fault check-handoff-abstract-fault check-integration-doc-fault \
+  check-handoff-contents-fault
 
 # FAULT CASES
 HANDOFF_FAULT_DIR = $(HANDOFF_CHECK_DIR)/fault
@@ -255,3 +270,22 @@ check-integration-doc-fault:
 	  cat $(HANDOFF_FAULT_DIR)/doc/judge.log; echo "check-integration-doc-fault: the check passed wrong notes"; exit 1; fi
 	test $$(grep -cE '^FAIL doc\.(pins|clocks) ' $(HANDOFF_FAULT_DIR)/doc/judge.log) -eq 2
 	grep '^FAIL' $(HANDOFF_FAULT_DIR)/doc/judge.log
+
+# HAND-OFF CONTENTS
+# A small hand-off of two project files must pass as written, and fail once one file has changed
+# after the list was written and another has been added beside it.
+CONTENTS_FAULT_DIR = $(HANDOFF_FAULT_DIR)/contents
+
+check-handoff-contents-fault:
+	rm -rf $(CONTENTS_FAULT_DIR) && mkdir -p $(CONTENTS_FAULT_DIR)/handoff/essence_bf
+	cp constraints/essence_bf.func.sdc constraints/essence_bf.common.sdc $(CONTENTS_FAULT_DIR)/handoff/essence_bf/
+	$(HANDOFF_CONTENTS) write --dir $(CONTENTS_FAULT_DIR)/handoff --build $(BUILD) \
+	  --layout essence_bf=constraints/essence_bf.func.sdc > /dev/null
+	$(HANDOFF_CONTENTS) check --dir $(CONTENTS_FAULT_DIR)/handoff --report $(CONTENTS_FAULT_DIR)/good.rpt > /dev/null
+	echo '# changed' >> $(CONTENTS_FAULT_DIR)/handoff/essence_bf/essence_bf.func.sdc
+	touch $(CONTENTS_FAULT_DIR)/handoff/essence_bf/extra.sdc
+	if $(HANDOFF_CONTENTS) check --dir $(CONTENTS_FAULT_DIR)/handoff --report $(CONTENTS_FAULT_DIR)/contents.rpt \
+	  > $(CONTENTS_FAULT_DIR)/judge.log; then \
+	  cat $(CONTENTS_FAULT_DIR)/judge.log; echo "check-handoff-contents-fault: the check passed a changed hand-off"; exit 1; fi
+	test $$(grep -cE '^FAIL contents\.(files|checksums) ' $(CONTENTS_FAULT_DIR)/judge.log) -eq 2
+	grep '^FAIL' $(CONTENTS_FAULT_DIR)/judge.log
