@@ -187,7 +187,7 @@ The block needs its inputs by, and gives its outputs after, the delays below. A 
      - 320
      - 0
 
-With the AXI4-Lite budgets, the master's outputs, launched at a rising edge of ``axi_clk_out``, must reach our pins within 710 ps and must not change before that edge at our pins. Our outputs reach the pins within 708 ps of the edge, which leaves 710 ps for the wire and the master's setup. ``rst_n`` and ``s_axi_aresetn`` are asynchronous and have no budget. Their wire is held within one ``clk`` period (709 ps, clock latency left out), and they have no hold check.
+With the AXI4-Lite budgets, the master's outputs, launched at a rising edge of ``axi_clk_out``, must reach the block's pins within 710 ps and must not change before that edge at the block's pins. The block's outputs reach the pins within 708 ps of the edge, which leaves 710 ps for the wire and the master's setup. ``rst_n`` and ``s_axi_aresetn`` are asynchronous and have no budget. Their wire is held within one ``clk`` period (709 ps, clock latency left out), and they have no hold check.
 
 The stand-alone constraints of the hand-off write each ``clk`` budget as a plain number from the ``clk`` port, with the late reference arrival added to a maximum and the early one to a minimum (subtracted at outputs), one file per mode and corner. Timed on the block's netlist and parasitics, they give every port exactly the slack of the constraints they were written from.
 
@@ -226,7 +226,7 @@ Every other block sets ``upstream_enable`` = 1 once its upstream block is runnin
 Steering updates
 ~~~~~~~~~~~~~~~~
 
-A steering update that spans several antennas must reach all of them at one frame start. We set ``apply_hold`` = 1, write the tracking registers, and clear ``apply_hold``. The writes are applied together at the next frame start, and apply_waiting in the status register shows when that has happened. A single register can be written without the hold, and it is applied at the next frame start.
+A steering update that spans several antennas must reach all of them at one frame start. The host sets ``apply_hold`` = 1, writes the tracking registers, and clears ``apply_hold``. The writes are applied together at the next frame start, and apply_waiting in the status register shows when that has happened. A single register can be written without the hold, and it is applied at the next frame start.
 
 Status
 ~~~~~~
@@ -296,6 +296,8 @@ Hand-off contents
 
 ``make handoff`` gathers the views of both levels in ``build/handoff`` and lists them in ``contents.txt``. Only the top's files are needed to place the block. The tile's are there for those who time the block flat.
 
+``contents.txt`` tells one delivery from another. It gives the commit that the hand-off was made from and whether its tree was clean, the build folder and the dates of both final layouts, and then the sha256 of every other file of the folder, in the lines that ``sha256sum -c`` reads. It is written last and read back by ``make check-handoff-contents``.
+
 .. list-table::
    :header-rows: 1
 
@@ -317,3 +319,5 @@ Hand-off contents
      - latency in core cycles for every beam, and the worst setup slack of each stage at SS with its spread
    * - ``reports/handoff_timing.rpt``, ``reports/abstract_*.rpt``, ``reports/integration_doc.rpt``
      - the read-back checks of the views and of these notes
+   * - ``contents.txt``
+     - commit, state of its tree, build folder, dates of the final layouts, and the sha256 of every other file
