@@ -23,7 +23,10 @@ set core_margin_um 1.0
 set strip_rows 4            ;# the row along the tiles is kept out; row cutting drops stacks of two rows or fewer
 set mid_channel_rows 36     ;# puts the north row's M4 pins on tracks; the partial sums overflowed at 32 rows
 set max_channel_um 10.0
-set west_column_um 3.0      ;# its vertical wires (register bus, read replies of both tile rows, AXI4-Lite); 2 um overflowed routing
+# The outline is fixed at RTL freeze (die 291.546 x 204.120 um). The west column and the band's widening are
+# therefore set to the frozen figures instead of being sized from the logic, which changes with any RTL edit.
+set west_column_um 3.294    ;# its vertical wires (register bus, read replies of both tile rows, AXI4-Lite); 2 um overflowed routing
+set band_widening_um 8.046
 set tile_gap_um 1.0         ;# least gap; the pitch rounds up to put the tile pins on tracks
 set sram_pin_gap_um 1.5
 set row_min_width_um 1.5    ;# drops the pieces between tiles, keeps those of the west column
