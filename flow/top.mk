@@ -39,7 +39,8 @@ $(TOP_DIR)/floorplan/essence_bf.odb: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_L
 # PLACEMENT
 place-top: $(TOP_DIR)/place/essence_bf.def
 
-$(TOP_DIR)/place/essence_bf.def: $(TOP_DIR)/floorplan/essence_bf.odb flow/top/place.tcl $(TOP_SDC) $(TOP_COMMON)
+$(TOP_DIR)/place/essence_bf.def: $(TOP_DIR)/floorplan/essence_bf.odb flow/top/place.tcl $(TOP_SDC) $(TOP_COMMON) \
+    flow/common/register_loads.tcl flow/common/clone_registers.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	IN=$< OUT=$(@D) $(TOP_MACROS) $(PNR) -log $(@D)/place.log flow/top/place.tcl > /dev/null
 	cat $(@D)/summary.rpt

@@ -15,6 +15,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Timing weights the nets, but the netlist is left alone until the repair below: buffers added while cells still
 # move crowded the band and strung long chains on the port paths.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+
+# REGISTER CLONING
+# The clone step's own split_by_place replaces the clock tree helper of that name, which this
+# stage does not call.
+source flow/common/register_loads.tcl
+estimate_parasitics -placement
+report_register_loads $load_patterns $::env(OUT)/loads_before.rpt
+source flow/common/clone_registers.tcl
 adopt_into_fences
 write_db $::env(OUT)/essence_bf_global.odb
 
@@ -61,6 +69,7 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pins 
 write_failing_paths $::env(OUT)/critical_func.tsv 50
 unset_case_analysis $test_controls
 source flow/common/reports.tcl
+report_register_loads $load_patterns $::env(OUT)/loads.rpt
 
 set block [ord::get_db_block]
 set free_area [free_core_area]

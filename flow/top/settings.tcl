@@ -58,6 +58,23 @@ set clock_layers M4-M7
 # PLACEMENT
 set place_density 0.72
 
+# REGISTER CLONING
+# Registers named in clone_patterns are cloned by the place of their loads. None is named. The band's
+# read_granted (2,077 loads past its repeaters), band_reset (267) and write_tag (258) all have more than
+# 170 ps of slack at placement, so no path gains. With all three cloned, and again with read_granted alone,
+# the first ECO's setup repair added about 2,000 and 2,500 buffers on paths of the column adders and the
+# ring output, and 344 and 3,159 router violations were left. The tree of read_granted carries 0.18 mW of
+# the top's own 23.5 mW. The three registers' loads are still reported.
+set clone_patterns {}
+set load_patterns {u_ring_buffer.read_granted* u_reset.band_reset* u_ring_input.write_tag*}
+set clone_min_loads 64
+set clone_loads_per_copy 64
+set clone_max_copies 4
+set clone_flop_drive 3
+set clone_loads_per_driver 24     ;# the synthesized trees average 30 loads per repeater
+set clone_buffer_master BUFx4_ASAP7_75t_R
+set clone_inverter_master INVx3_ASAP7_75t_R
+
 # ECO
 # Flat timing of both levels counts the tiles' registers into the mean clock arrival that the port budgets
 # start from, which puts it 11 ps earlier at FF than the top's own registers do; with 8 ps of hold in hand
