@@ -129,3 +129,86 @@ Checks on the cloned tiles
 * The placement's own register copying of the router, tried in timed global placement and in setup repair, copied no register of the tile.
 
 Not checked: the full sign-off of either cloned tile, the RTL check on the second run's netlist, the equivalence fault case under the relaxed proof, and the top with a cloned tile beyond the scan shift simulation (its placement was not run, and its timing views of the tile were not rebuilt).
+
+Cloning at the top
+------------------
+
+Three of the top's registers reach more than 64 loads past their repeaters at global placement, all in the band: ``u_ring_buffer.read_granted`` (2,077 loads, the load enable of the 768-bit pair register), ``u_reset.band_reset`` (267, the band's synchronous reset) and ``u_ring_input.write_tag`` (258, the tag bits' write data). The next largest, ``u_reset.core_reset``, has 35. Commit 8f97b01 runs the clone step on the top's global placement, before the port buffers and the repairs, with the settings in the top's settings file: a copy for every 64 loads up to four copies, SDFHx3 copies, and leaf repeaters (BUFx4 or INVx3) of at most 24 loads, as the synthesized trees average 30 loads per repeater. The copies are placed before the scan stage, which stitches them like any other flop.
+
+All three registers have slack to spare on the placed top, the tree of ``read_granted`` +171.7 ps through 69 repeaters, ``band_reset`` +237.4 ps and ``write_tag`` +320.6 ps. No critical path runs through them, so cloning cannot gain slack. It can save power only on the tree of ``read_granted``, which carries 0.18 mW (27.9 uW internal, 149.6 uW switching, with its flop and 59 repeaters) of the top's own 23.5 mW in the release sign-off's power run.
+
+The top flow was run from placement to the final stage three times from the floorplan of the release build: with no register named, with all three cloned, and with ``read_granted`` alone, since the other two carry about 2 uW each. With no register named the flow reproduces the release build exactly (stage summaries and the final netlist). Both cloned runs stopped in the first ECO. On the release build its setup repair resizes 12 cells. Here it worked on paths of the column adders and the ring output, none of them through a copy, and inserted 1,998 and 2,538 buffers. Routing the 9,099 and 12,788 nets that it touched left 344 and 3,159 router violations after three rounds of rerouting, and parasitic extraction stopped on the shorts among them (124 and 754 faults), so the stage wrote no parasitics and the flow ended there.
+
+The copies changed the placement's repairs across the whole band. The last functional setup repair at placement started from -116.2 ps (``read_hit``) and -85.9 ps instead of -45.5 ps, and the routed top had 78 and 292 failing endpoints against 42 without copies. The tree itself did what was expected: in the run with ``read_granted`` alone its switched capacitance at placement fell from 1,158 fF (699 fF of pins, 459 fF of wire) to 1,027 fF (739 fF, 289 fF), while its repeaters rose from 69 to 91 and three SDFHx3 flops joined the clock tree. At the release power run's activity, that is an estimated 17 uW less switching against about 8 uW for the added repeaters and 6 uW for the added flops' clock pins, so the net change is within 0.02 mW of the top's own 23.5 mW.
+
+The step stays in the flow with no register named, and the three registers' loads are reported at global placement and at the end of placement (``loads_before.rpt``, ``loads.rpt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - none (8f97b01)
+     - three registers cloned
+     - ``read_granted`` cloned
+   * - registers cloned, copies added
+     - 0, 0
+     - 3, 9
+     - 1, 3
+   * - largest load count on one register
+     - 2,077
+     - 698
+     - 698
+   * - placement: setup WNS, TNS (flow constraints)
+     - +30.3 ps, 0.0 ps
+     - +27.6 ps, 0.0 ps
+     - +4.5 ps, 0.0 ps
+   * - placement: functional setup WNS
+     - +39.4 ps
+     - +27.6 ps
+     - +4.5 ps
+   * - placement: cells, buffers, SLVT share
+     - 24,273, 2,099, 14.9%
+     - 23,914, 2,041, 16.8%
+     - 23,664, 2,075, 15.0%
+   * - placement: repeaters of the ``read_granted`` trees
+     - 69
+     - 91
+     - 91
+   * - scan stage: top flops, chain lengths
+     - 5,109, 319 to 320
+     - 5,118, 319 to 320
+     - 5,112, 319 to 320
+   * - clock tree: setup WNS, TNS at SS, hold WNS at FF
+     - -60.4 ps, -252.7 ps, +7.3 ps
+     - -60.8 ps, -335.7 ps, +8.1 ps
+     - -59.7 ps, -610.1 ps, +7.9 ps
+   * - routed: setup WNS, TNS at SS, hold WNS at FF
+     - -68.7 ps, -106.9 ps, +10.7 ps
+     - -12.2 ps, -96.7 ps, -0.8 ps
+     - -46.0 ps, -1,704.9 ps, +9.1 ps
+   * - first ECO: buffers inserted, router violations left
+     - 0, 0
+     - 1,998, 344
+     - 2,538, 3,159
+   * - final: setup WNS at SS, hold WNS at FF (flow)
+     - +9.3 ps, +16.2 ps
+     - not reached
+     - not reached
+   * - sign-off setup, hold slack
+     - +10.1 ps, +10.3 ps
+     - not reached
+     - not reached
+   * - final cells, cell area
+     - 29,706, 4,196.8 um2
+     - not reached
+     - not reached
+   * - sign-off power, the top's own
+     - 150.98 mW, 23.5 mW
+     - not reached
+     - not reached
+
+Stage figures are from the stage summaries, from the clock tree on in the functional mode, and THREADS=4 throughout. The cloned runs are commit 8f97b01 with ``clone_patterns`` set to the registers named. The sign-off slack of the first column is from ``signoff run signoff/essence_bf.toml --only slack`` on that run's final layout, and equals the release build's. Its power is the release build's sign-off figure, as the final netlist is the same.
+
+The scan stage's own check passed in both cloned runs (16 chains, every top flop on a chain, each chain through its two tiles, top segments of 319 and 320 flops). The floorplan check on the placed DEF of the ``read_granted`` run passed every item but the top's utilization, which the check means for the final layout. The placed DEF of the release build fails that item the same way (57.7% and 58.8% placed, against a target of 66 +-2%).
+
+Not checked, because neither cloned run reached the final stage: sign-off slack and power of a cloned top, the scan chain check and the scan shift simulation on a cloned final netlist, and its equivalence to the RTL. Whether a cloned top that passed its ECO would keep the release build's setup slack is open.
