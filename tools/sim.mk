@@ -56,3 +56,33 @@ $(BENCH_DIR)/workload.log: $(BENCH_EXE)
 bench-one: $(BENCH_EXE)
 	$(BENCH_EXE) $(call bench_plusargs,$(TEST)) +period_ns=$(BENCH_PERIOD_NS) | tee $(BENCH_DIR)/$(subst :,_,$(TEST)).log
 	@grep -v '^- ' $(BENCH_DIR)/$(subst :,_,$(TEST)).log | grep -v '^\s*$$' | tail -1 | grep -qx 'BENCH PASS'
+
+# IDLE-BEAT HOLD BENCH
+# The feeder and the ring input keep their data registers through idle beats. No port shows that, so this
+# bench reads the registers by their RTL names. The fault target builds it on a copy of the RTL whose feeder
+# loads on every beat, and passes only if the bench then fails.
+IDLE_DIR := $(BUILD)/idle_hold
+IDLE_OPTIONS := --binary --timing -j $(THREADS) --top-module idle_hold_tb -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -O2
+
+.PHONY: idle-hold idle-hold-fault
+
+$(IDLE_DIR)/good/Vidle_hold_tb: tests/idle_hold_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
+	@mkdir -p $(@D)
+	poppy verilate $(IDLE_OPTIONS) -Mdir $(@D) tests/idle_hold_tb.sv $(BENCH_MODELS) $(BENCH_RTL) > $(@D)/build.log 2>&1 \
+	  || { tail -40 $(@D)/build.log; exit 1; }
+
+idle-hold: $(IDLE_DIR)/good/Vidle_hold_tb
+	$< +seed=1 +period_ns=$(BENCH_PERIOD_NS) > $(IDLE_DIR)/good/run.log 2>&1 || true
+	@grep -v '^- ' $(IDLE_DIR)/good/run.log | grep -v '^\s*$$' | tail -2
+	@grep -v '^- ' $(IDLE_DIR)/good/run.log | grep -v '^\s*$$' | tail -1 | grep -qx 'BENCH PASS'
+
+idle-hold-fault: tests/idle_hold_tb.sv $(BENCH_MODELS) $(BENCH_RTL)
+	rm -rf $(IDLE_DIR)/fault && mkdir -p $(IDLE_DIR)/fault/rtl
+	cp $(BENCH_RTL) $(IDLE_DIR)/fault/rtl/
+	sed -i 's/if (smp_valid) begin/if (1'"'"'b1) begin/' $(IDLE_DIR)/fault/rtl/bf_feeder.sv
+	@! cmp -s rtl/bf_feeder.sv $(IDLE_DIR)/fault/rtl/bf_feeder.sv || { echo "idle-hold-fault: the feeder's enable was not found"; exit 1; }
+	poppy verilate $(IDLE_OPTIONS) -Mdir $(IDLE_DIR)/fault tests/idle_hold_tb.sv $(BENCH_MODELS) $(IDLE_DIR)/fault/rtl/*.sv \
+	  > $(IDLE_DIR)/fault/build.log 2>&1 || { tail -40 $(IDLE_DIR)/fault/build.log; exit 1; }
+	$(IDLE_DIR)/fault/Vidle_hold_tb +seed=1 +period_ns=$(BENCH_PERIOD_NS) > $(IDLE_DIR)/fault/run.log 2>&1 || true
+	@grep -v '^- ' $(IDLE_DIR)/fault/run.log | grep -v '^\s*$$' | tail -2
+	@grep -qx 'BENCH FAIL' $(IDLE_DIR)/fault/run.log && echo "idle-hold-fault: the bench fails on a feeder that loads idle beats, as it must"
