@@ -96,5 +96,5 @@ pictures: picture-tile picture-routed-tile picture-top picture-routed-top
 .PHONY: ci
 ci: check-sources signoff-function-tile signoff-function-top equiv-tile equiv-top signoff-early-tile \
     check-flow-tile check-flow-top check-flow-fault signoff-early-top check-floorplan check-floorplan-fault report-faults \
-    scan-shift-tile scan-shift-top scan-shift-fault check-handoff-abstract check-handoff-abstract-fault \
+    scan-shift-tile scan-shift-top scan-shift-fault idle-hold idle-hold-fault check-handoff-abstract check-handoff-abstract-fault \
     check-handoff-contents-fault
