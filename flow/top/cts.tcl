@@ -133,7 +133,8 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $
 mend_gated_branches
 
 # BALANCE
-# Timed with the tree's wires, the registers are aimed at the tiles' insertion delay after the mean tile pin.
+# Timed with the tree's wires, the registers are aimed at the tiles' insertion delay after the mean tile pin,
+# as the tile's SS view states it for a sharp edge.
 # Each branch moves up the line by as many stages as its latest tap comes late, and each tap then gets buffers
 # ahead of it until its registers are clocked on time. The SRAMs are clocked a little later, for hold at their
 # inputs.
@@ -143,7 +144,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set line_step [expr {[get_property [get_pins clk_line_1/Y] arrival_max_rise] - [get_property [get_pins clk_line_0/Y] arrival_max_rise]}]
 set tile_arrival [mean_arrival [lmap tile [instances_of $tile_master] {expr {"[$tile getName]/clk"}}]]
-set register_target [expr {$tile_arrival + $tile_insertion_ps}]
+set tile_insertion [liberty_clock_tree_delay $::env(TILE_LIB) clk $tile_clock_edge_ps]
+set register_target [expr {$tile_arrival + $tile_insertion}]
 set taps {}
 foreach net $tap_nets {
   set driver [$net getFirstOutput]
@@ -172,8 +174,8 @@ foreach branch $branches late $lates {
   puts [format "clock: %s %.1f ps late from the line's end, fed from stage %d" [$branch getName] $late $stage]
 }
 estimate_parasitics -placement
-puts [format "clock: tile pins at %.1f ps, registers aimed at %.1f ps, line stages of %.1f ps" \
-  $tile_arrival $register_target $line_step]
+puts [format "clock: tile pins at %.1f ps, tile insertion %.1f ps, registers aimed at %.1f ps, line stages of %.1f ps" \
+  $tile_arrival $tile_insertion $register_target $line_step]
 balance_taps [concat $taps [lmap buffer $sram_buffers {list $buffer [expr {$register_target + $sram_lag_ps}]}]] $delay_buffer $line_step
 detailed_placement
 set_dont_touch [get_cells clk_*]

@@ -9,7 +9,7 @@ set delay_buffer BUFx6f_ASAP7_75t_SL
 set register_delay_stages 8
 set west_taps 2
 set band_taps 8
-set tile_insertion_ps 135     ;# the tile view's clock tree delay at SS for a sharp edge
+set tile_clock_edge_ps 10     ;# a sharp edge at the tile pin, where the tile view's clock tree delay is read
 set sram_lag_ps 20
 
 # PORTS WHOSE BUFFERS STAY
@@ -196,6 +196,45 @@ proc report_scan_enable {path} {
 }
 
 # CLOCK TREE
+# Late clock tree delay from a macro's clock pin to its registers, as its Liberty view states it
+# (max_clock_tree_path, rising), at the given edge at the pin, in ps.
+proc liberty_clock_tree_delay {path pin edge} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "clock: $path does not give its times in ps"
+  }
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "clock: $path has no pin $pin"
+  }
+  set end [string first "\n    \}" $text $start]
+  set group [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+  if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $group -> template values]} {
+    error "clock: pin $pin of $path states no max_clock_tree_path rise"
+  }
+  set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{\s*variable_1\s*:\s*input_net_transition;\s*index_1\("([^"]*)"\)}]
+  if {![regexp $pattern $text -> index]} {
+    error "clock: template $template of $path is not indexed by the input transition"
+  }
+  set slews [split $index ,]
+  set delays [split $values ,]
+  if {[llength $slews] != [llength $delays] || [llength $slews] < 2} {
+    error "clock: the max_clock_tree_path table of $path has [llength $delays] values for [llength $slews] transitions"
+  }
+  for {set at 1} {$at < [llength $slews]} {incr at} {
+    set low [lindex $slews [expr {$at - 1}]]
+    set high [lindex $slews $at]
+    if {$edge >= $low && $edge <= $high} {
+      set share [expr {double($edge - $low) / ($high - $low)}]
+      set first [lindex $delays [expr {$at - 1}]]
+      return [expr {$first + $share * ([lindex $delays $at] - $first)}]
+    }
+  }
+  error "clock: an edge of $edge ps lies outside the transitions of $path ($index)"
+}
+
 proc port_driver {name} {
   set net [[[ord::get_db_block] findBTerm $name] getNet]
   foreach iterm [$net getITerms] {
