@@ -171,3 +171,34 @@ Open and unchecked
 * Sign-off's clock checks (port skew, clock slew) and the rest of sign-off were not run. In the flow's report the west column is 22 ps before the band at FF early.
 * The tile's insertion delay (135 ps) is a setting read off the tile's view, and goes stale when the tile changes.
 * The floorplan, placement and scan stages were not run again: their scripts were not changed in behaviour, and make was told to keep their results (``-o``).
+
+Tile insertion from the tile's view
+-----------------------------------
+
+The delay line aimed the top's registers at the mean tile pin plus a fixed 135 ps. The tree step now reads that insertion from the tile's SS view (``TILE_LIB``) each run: the late rising ``max_clock_tree_path`` table of the ``clk`` pin, interpolated at a sharp edge of 10 ps (``tile_clock_edge_ps``). The step stops with an error if the view has no such table, if its template is not indexed by the input transition, if its times are not in ps, or if the edge lies outside the table. Each of these was seen to stop on a doctored copy of the view.
+
+The current views give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - 0 ps edge
+     - 10 ps edge
+     - 20 ps edge
+   * - tile, SS
+     - 133.0
+     - 135.2
+     - 137.0
+   * - tile, FF
+     - 87.1
+     - 88.5
+     - 89.6
+
+Commit 520f9fc was run from the scan stage onwards with 4 threads. The tree step logged::
+
+    clock: tile pins at 208.3 ps, tile insertion 135.2 ps, registers aimed at 343.5 ps, line stages of 13.8 ps
+
+against 343.3 ps before. Every branch's lateness moved by 0.2 to 0.3 ps, and every branch kept its line stage and its number of buffers ahead of the tap, so the tree step's DEF, clock report and summary are identical to those of the release build (3d764d8). The scan stage was also identical with 4 threads and with 8.
+
+Note that the tile pins see a much slower edge than 10 ps: the placement estimate gives 103 ps at ``u_tile_7/clk``, where the view's table reads about 145 ps. The tiles' registers are therefore clocked about 10 ps after the top's at SS, which the sharp edge does not capture.
