@@ -910,15 +910,3 @@ proc balance_taps {taps cell step} {
   }
   estimate_parasitics -placement
 }
-
-# PLANNED CLOCK
-proc plan_tile_clock_latency {} {
-  set pins [get_pins -of_objects [get_cells -filter "ref_name == $::tile_master" *] -filter "name == clk"]
-  if {[llength $pins] == 0} {
-    error "clock: no tile clock pins"
-  }
-  dict for {side latency} $::planned_tile_latency {
-    set_clock_latency -$side $latency $pins
-  }
-  puts "clock: [llength $pins] tile clock pins take ideal latency $::planned_tile_latency"
-}

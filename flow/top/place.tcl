@@ -7,7 +7,6 @@ read_macro_libraries
 read_db $::env(IN)
 source flow/common/design.tcl
 read_sdc constraints/essence_bf.flow.sdc
-plan_tile_clock_latency
 # Buffers against crosstalk, 7,600 of them on global routes, overflowed the mid channel.
 skip_crosstalk_repair
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -8,7 +8,6 @@ read_macro_libraries
 read_db $::env(IN)
 source flow/common/design.tcl
 read_sdc constraints/essence_bf.flow.sdc
-plan_tile_clock_latency
 set_routing_layers -signal $signal_layers -clock $clock_layers
 drop_fences
 hold_port_buffers $held_ports

@@ -57,11 +57,6 @@ set clock_layers M4-M7
 
 # PLACEMENT
 set place_density 0.72
-# Clocks are ideal until the tree is built. The tree's OCV on the branches that the tiles and the top's
-# registers do not share costs paths that start at a tile about 45 ps and paths that end at one about
-# 40 ps (tree step of 520f9fc, propagated against ideal on the same netlist), which the tiles' clock
-# pins take as ideal latency.
-set planned_tile_latency {max 45 min -40}   ;# ps
 
 # ECO
 # Flat timing of both levels counts the tiles' registers into the mean clock arrival that the port budgets
