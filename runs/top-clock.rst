@@ -201,4 +201,201 @@ Commit 520f9fc was run from the scan stage onwards with 4 threads. The tree step
 
 against 343.3 ps before. Every branch's lateness moved by 0.2 to 0.3 ps, and every branch kept its line stage and its number of buffers ahead of the tap, so the tree step's DEF, clock report and summary are identical to those of the release build (3d764d8). The scan stage was also identical with 4 threads and with 8.
 
-Note that the tile pins see a much slower edge than 10 ps: the placement estimate gives 103 ps at ``u_tile_7/clk``, where the view's table reads about 145 ps. The tiles' registers are therefore clocked about 10 ps after the top's at SS, which the sharp edge does not capture.
+Note that the tile pins see a much slower edge than 10 ps: the placement estimate gives 103 ps at ``u_tile_7/clk``, where the view's table reads about 145 ps. The aim does not follow that, and it is not what decides where the registers land. After routing the trunk is slower than its estimate, and flat timing of the release build clocks the top's registers 14.3 ps (SS) and 3.3 ps (FF) after the tiles' registers on average.
+
+The clock at placement
+----------------------
+
+The placement (func setup WNS +39.4 ps with ideal clocks) reads about 100 ps better than the tree step (-60.4 ps). Part of the drop comes at scan stitching, whose chains from the tiles to the ``scan_out`` ports are new paths that are still timed with ideal clocks (-18.7 ps there). The rest is the clock. The tree step's database was timed twice in one session, with propagated and with ideal clocks, and the worst path to each endpoint compared by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (start to end)
+     - ends
+     - clock cost, median (ps)
+     - range (ps)
+     - worst slack, propagated (ps)
+   * - tile to scan output port
+     - 16
+     - 48.0
+     - 47.3 to 48.4
+     - -60.0
+   * - top register to tile
+     - 16
+     - 44.2
+     - 43.3 to 45.3
+     - +34.3
+   * - port to top register
+     - 160
+     - 40.4
+     - 35.3 to 43.8
+     - +21.9
+   * - top register to top register (not column to column)
+     - 388
+     - 28.1
+     - 2.3 to 37.3
+     - +15.3
+   * - tile to column adder
+     - 249
+     - 25.0
+     - 6.4 to 46.4
+     - +20.0
+   * - column adder to column adder
+     - 407
+     - 14.1
+     - 2.5 to 23.2
+     - +22.8
+
+With ideal clocks the timer already takes the tile's clock tree delay off its clock pin (``clock network delay (ideal) -133.0`` at ``u_tile_7/clk``), so the tiles' registers and the top's sit on the same edge, as the delay line plans. What the ideal clock leaves out is the derate on the clock paths that the tiles and the top's registers do not share: only the root and the spine (about 67 ps at SS) are common, and the 5% early and late derates on the remaining 270 ps or so, less the common-path credit, come to 35 to 45 ps. The slow edge at the tile pins adds about 12 ps on paths that start at a tile (103 ps at ``u_tile_7/clk`` with placement estimates, where the view's clock tree delay is 145 ps against 133 ps for a sharp edge). The worst path at the tree step, ``u_tile_7/scan_out[3]`` to ``scan_out[15]``, shows both: the tile pin at 207.5 ps late, the tile's arc 258.0 ps, and the port's reference register captured at 296.1 ps early with 9.1 ps of credit.
+
+Commit 8ab6fb7 gave the tiles' clock pins this cost as ideal latency at placement and scan stitching (``set_clock_latency -max 45`` and ``-min -40``), and kept the constraints' uncertainty. It was run from the floorplan with 4 threads. The baseline is the release build of 3d764d8, which commit 520f9fc reproduced exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - baseline WNS / TNS (ps)
+     - latency at placement, WNS / TNS (ps)
+     - baseline cells / buffers
+     - latency at placement, cells / buffers
+   * - placement
+     - +39.4 / 0 (ideal)
+     - +36.3 / 0 (with the latency)
+     - 24,273 / 2,099
+     - 24,152 / 2,077
+   * - scan stitching
+     - -18.7 / -38 (ideal)
+     - -58.8 / -298 (with the latency)
+     - 25,123 / 1,889
+     - 24,626 / 1,920
+   * - tree step
+     - -60.4 / -253
+     - -63.1 / -490
+     - 27,362 / 4,106
+     - 27,167 / 4,184
+   * - route
+     - -68.7 / -107
+     - -99.5 / -3,132
+     - 29,638 / 6,381
+     - 29,116 / 6,132
+   * - first routed repair
+     - -10.6 / -32
+     - -233.9 / -27,837
+     - 29,704 / 6,447
+     - 31,239 / 8,121
+   * - final
+     - +9.3 / 0, hold +16.2
+     - not reached
+     - 29,706 / 6,449
+     - 
+
+The repair at placement and scan stitching could not mend the scan exits any better for seeing them fail: they are long wires across the die behind held port buffers, and they missed by the same amount at the tree step. The tree step came out 2.7 ps worse with twice the TNS, routing 31 ps worse, and the first routed repair diverged, so the run was stopped there and the change was taken back (994e191). Placement stays on ideal clocks.
+
+Hold buffers at the top
+-----------------------
+
+The release build (3d764d8) has 4,554 hold buffers, 15% of the top's cells. Their chains were traced forward to the first pin that is not another hold buffer, and the worst hold path to each such pin was read at FF on the final database with the final extraction, in one session with both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain end (start of its worst path)
+     - ends
+     - hold slack, least / median (ps)
+     - delay of the hold buffers, median (ps)
+   * - column adder input (a tile output)
+     - 777
+     - 46.7 / 70.6
+     - 22.7
+   * - ring input register (a ``ring_in_*`` port)
+     - 375
+     - 16.4 / 26.3
+     - 34.2
+   * - feeder register (a ``smp_*`` port)
+     - 141
+     - 28.7 / 29.9
+     - 32.6
+
+The column adder inputs carry 1,223 buffers but would meet hold without them by about 48 ps. A typical one::
+
+    u_tile_3/clk (bf_tile)                  124.0   tile pin, early
+    u_tile_3/prod_i[72] (bf_tile)           247.7   the tile's arc, its own clock tree included
+    hold42665/Y (BUFx2_ASAP7_75t_R)         282.5   after a full adder, an inverter and the hold buffer
+    u_column_3.sum_i[84]$_DFF_P_/CLK        225.7   column register, late
+    clock uncertainty, reconvergence, hold  +8.0, -5.8, +8.0
+    slack                                    46.7
+
+The capture clock runs 101.7 ps after the tile pin, 95.9 ps after the common-path credit. The tile's view gives 66 to 72 ps of clock tree at FF, so the column registers are clocked about 25 ps after the tile's registers in hold terms. Of that, about 6 ps is the column registers' mean offset from the tiles' registers at FF (flat timing, below), and the rest is the late and early derates on the branches below the spine. It costs hold margin but leaves every column input far above it.
+
+The buffers were not put there for that margin. None of them exists at the tree step. The route stage added 2,071 hold buffers on global routes, and its log shows that only 105 ends missed the 8 ps margin before it. Replaying the stage on the tree step's database gave the same count, and showed that the tile to column adder paths had two ends below 8 ps (least 4.8 ps) before that repair and 18.0 ps after it. Without the option that pads only the ends that miss, the repair also keeps slack in hand at ends that meet the margin, and on global routes it has room to spare, so it padded most column inputs. The global routes also make the clock look worse than it is: on the same column path the capture clock was estimated at 260.6 ps and the tile pin at 137.5 ps (slack 15.0 ps without a buffer), against 225.7 and 124.0 ps extracted.
+
+Commit 48d6121 pads only the ends that miss in the route stage's hold repair, as the routed ECO already does. It was run from the route stage with 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release (3d764d8)
+     - 48d6121
+   * - route stage, setup WNS / TNS at SS (ps)
+     - -68.7 / -107
+     - -107.4 / -132
+   * - route stage, hold WNS at FF (ps)
+     - +10.7
+     - -2.1
+   * - hold buffers added by the route stage / first ECO round
+     - 2,248 / 42
+     - 276 / 285
+   * - final, setup WNS / TNS at SS (ps)
+     - +9.3 / 0
+     - +9.9 / 0
+   * - final, hold WNS at FF (ps)
+     - +16.2
+     - +16.1
+   * - final cells / buffers
+     - 29,706 / 6,449
+     - 27,986 / 4,729
+   * - final cell area (um2)
+     - 4,196.8
+     - 4,047.2
+   * - hold buffers at the final step
+     - 4,554
+     - 2,838
+   * - hold chain ends: column adder / ring input / feeder
+     - 794 / 434 / 156
+     - 22 / 381 / 153
+   * - global route after repair, places over capacity (tracks)
+     - 99 (138)
+     - 84 (113)
+   * - router violations at the final step
+     - 0
+     - 0
+
+The route stage ends further from closure, and the two ECO rounds take it back (the first round ends at -28.9 ps with 3 slew or load violations, the second at +10.0 ps with none). The flow check (``make check-flow-top``) passes setup, hold, electrical and router violations, and the global route stays open as before.
+
+Flat timing of both levels (``make flat-timing``) passes in every mode and corner on both builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release (3d764d8)
+     - 48d6121
+   * - func_ss setup
+     - +3.0
+     - +4.2
+   * - func_ss hold
+     - +17.5
+     - +16.9
+   * - func_ff hold
+     - +5.3
+     - +1.6
+   * - func_ff hold across a tile edge
+     - +34.2
+     - +22.6
+   * - shift_ff hold
+     - +5.3
+     - +1.6
+
+The worst flat hold is a ring input in both (``u_ring_input.input_data[260]`` at +1.6 ps). The flow's route stage used to leave extra slack there, and the ECO now pads the ring inputs to 16 ps against the top's own reference register and no further. In flat timing the mean clock arrival takes in the tiles' 28,000 registers, which are clocked 6.2 ps (FF) and 16.6 ps (SS) before the top's 5,115 registers (3.3 and 14.3 ps on the release build), so the flat reference is earlier and the ring inputs' early edge comes sooner. The ECO's 16 ps of hold is therefore still needed. With 8 ps, the same offset would leave the ring inputs about 6 ps short in flat timing (not run).
