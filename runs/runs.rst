@@ -326,3 +326,33 @@ One row per run that decided something; each has a record beside this table. Sla
      - 138
      - 0
      - 4,197
+   * - top-clock, the tiles' OCV as latency at placement (not kept)
+     - top
+     - 8ab6fb7
+     - first routed ECO, stopped
+     - -233.9
+     - -27,837
+     - +12.4
+     - 
+     - 
+     - 
+   * - top-clock, route stage pads only the hold ends that miss
+     - top
+     - 48d6121
+     - final (flow); flat timing
+     - +9.9
+     - 0
+     - +16.1
+     - 113
+     - 0
+     - 4,047
+   * - top-clock, tree step too
+     - top
+     - f681c53
+     - final (flow); flat timing; sign-off --only slack, electrical, power
+     - +3.2
+     - 0
+     - +10.2
+     - 100
+     - 0
+     - 4,030

@@ -399,3 +399,85 @@ Flat timing of both levels (``make flat-timing``) passes in every mode and corne
      - +1.6
 
 The worst flat hold is a ring input in both (``u_ring_input.input_data[260]`` at +1.6 ps). The flow's route stage used to leave extra slack there, and the ECO now pads the ring inputs to 16 ps against the top's own reference register and no further. In flat timing the mean clock arrival takes in the tiles' 28,000 registers, which are clocked 6.2 ps (FF) and 16.6 ps (SS) before the top's 5,115 registers (3.3 and 14.3 ps on the release build), so the flat reference is earlier and the ring inputs' early edge comes sooner. The ECO's 16 ps of hold is therefore still needed. With 8 ps, the same offset would leave the ring inputs about 6 ps short in flat timing (not run).
+
+The tree step's hold repair was left with the same habit. Commit f681c53 pads only the ends that miss there too (through ``repair_hold_missed`` in ``tools/``), and was run from the floorplan with 4 threads. The floorplan, placement and scan stages came out as before. The tree step still found 818 ends under 8 ps and added 1,934 hold buffers instead of 2,099.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release (3d764d8)
+     - route stage only (48d6121)
+     - tree step and route stage (f681c53)
+   * - tree step, setup WNS / TNS at SS (ps)
+     - -60.4 / -253
+     - -60.4 / -253
+     - -60.4 / -344
+   * - tree step, hold WNS at FF (ps)
+     - +7.3
+     - +7.3
+     - +7.0
+   * - route stage, setup WNS / TNS at SS (ps)
+     - -68.7 / -107
+     - -107.4 / -132
+     - -46.0 / -677
+   * - final, setup WNS at SS / hold WNS at FF (ps)
+     - +9.3 / +16.2
+     - +9.9 / +16.1
+     - +6.8 / +15.5
+   * - final cells / buffers
+     - 29,706 / 6,449
+     - 27,986 / 4,729
+     - 27,886 / 4,629
+   * - final cell area (um2)
+     - 4,196.8
+     - 4,047.2
+     - 4,030.4
+   * - hold buffers at the final step
+     - 4,554
+     - 2,838
+     - 2,721
+   * - hold chain ends: column adder / ring input / feeder
+     - 794 / 434 / 156
+     - 22 / 381 / 153
+     - 14 / 383 / 154
+   * - flat timing, func_ss setup / func_ff hold (ps)
+     - +3.0 / +5.3
+     - +4.2 / +1.6
+     - +6.6 / +4.1
+   * - global route after repair, places over capacity (tracks)
+     - 99 (138)
+     - 84 (113)
+     - 73 (100)
+   * - top's own power (mW)
+     - 23.47
+     - 23.05
+     - 22.94
+   * - of which hold buffers (mW)
+     - 1.19
+     - 0.79
+     - 0.76
+
+The top's own power is the sum over the top's cells in the sign-off power check's instance table (``signoff run signoff/essence_bf.toml --only power``, same workload), without the tiles and SRAMs. The release figure is from the power check of the release's whole sign-off run, where ``power_mw`` less ``macro_power_mw`` also gives 23.47 mW. A power-only run does not add the tiles' own sign-off power, so its ``power_mw`` (67.8 mW for f681c53) is not comparable with the release's 151.0 mW.
+
+Every figure above is from the flow's own stage reports, the project's flat timing and check_flow, and one power-only check per layout. The final setup moved by -3.1 ps between the two flow changes while flat timing gained 2.4 ps, so the flow's figure and flat timing do not agree to within a few picoseconds here.
+
+Sign-off's slack and electrical checks on the layout of f681c53 (``signoff run signoff/essence_bf.toml --only slack,electrical``) pass::
+
+    PASS  electrical   13 of 13 items passed, 97 s
+    PASS  slack        36 of 36 items passed, 98 s
+    figures: period_ns=0.709 setup_slack_ns=0.003231 hold_slack_ns=0.010241
+
+The worst setup path is ``scan_in[5]`` to ``u_column_3.sum_i[63]$_DFF_P_/SI`` at SS (+3.2 ps), against +10.1 ps for the release, and the worst hold is ``ring_in_i[106]`` at FF (+10.2 ps, +10.3 for the release). The rest of sign-off was not run on either new layout.
+
+What is left
+^^^^^^^^^^^^
+
+The 2,721 hold buffers that remain were traced as before (f681c53, final database, FF). Without their buffers, most ends of the first two classes below would miss hold outright, and the shift paths would fall below the flow's margins:
+
+* 926 buffers on ring input and feeder registers fed from their ports (523 ends). The input budgets start at the register nearest the mean clock arrival with a minimum of 0 ps, and the capturing register's late edge trails that reference's early edge by about 25 ps at FF (OCV on the branches below the line, and the band's spread). The ECO's 16 ps come on top, for flat timing.
+* 603 buffers on ends inside the ring buffer, most of them the SRAMs' write data inputs at 45 to 80 ps each, although the SRAMs are clocked 20 ps after the registers. The SRAM has only a typical view, with 10% derates either way.
+* Scan shift paths from flop to flop, about 15 ps on each of some 150 ends.
+* 1,159 buffers in chains that end on a repair buffer (``rebuffer*``, ``load_slew*``), which were not traced further.
+
+Proposals for these, none of them run: a tap for the ring input registers that shares more of the band's branch with the reference register, and the SRAM lag set from the SRAMs' own hold rather than 20 ps.

@@ -219,4 +219,5 @@ What stays open
   channel's height and layers fixed, the next try would be to take the control lane's horizontal
   wires out of the channel.
 * The register delay line is balanced against the tile's insertion delay as a fixed 135 ps read off
-  the tile's SS view; it has to follow the tile if the tile changes.
+  the tile's SS view; it has to follow the tile if the tile changes. (Since 520f9fc the tree step
+  reads it from the view; see the top clock record.)
