@@ -317,7 +317,7 @@ The release build (3d764d8) has 4,554 hold buffers, 15% of the top's cells. Thei
      - 28.7 / 29.9
      - 32.6
 
-The column adder inputs carry 1,223 buffers but would meet hold without them by about 48 ps. A typical one::
+The column adder inputs carry 1,223 buffers, and at the median would meet hold without them by about 48 ps. A typical one::
 
     u_tile_3/clk (bf_tile)                  124.0   tile pin, early
     u_tile_3/prod_i[72] (bf_tile)           247.7   the tile's arc, its own clock tree included
@@ -326,9 +326,9 @@ The column adder inputs carry 1,223 buffers but would meet hold without them by 
     clock uncertainty, reconvergence, hold  +8.0, -5.8, +8.0
     slack                                    46.7
 
-The capture clock runs 101.7 ps after the tile pin, 95.9 ps after the common-path credit. The tile's view gives 66 to 72 ps of clock tree at FF, so the column registers are clocked about 25 ps after the tile's registers in hold terms. Of that, about 6 ps is the column registers' mean offset from the tiles' registers at FF (flat timing, below), and the rest is the late and early derates on the branches below the spine. It costs hold margin but leaves every column input far above it.
+The capture clock runs 101.7 ps after the tile pin, 95.9 ps after the common-path credit. The tile's view gives 66 to 72 ps of clock tree at FF, so the column registers are clocked about 25 ps after the tile's registers in hold terms. Of that, about 3 ps is the top registers' mean offset from the tiles' registers at FF (flat timing, below), and the rest is the late and early derates on the branches below the spine. It costs hold margin but leaves every column input far above it.
 
-The buffers were not put there for that margin. None of them exists at the tree step. The route stage added 2,071 hold buffers on global routes, and its log shows that only 105 ends missed the 8 ps margin before it. Replaying the stage on the tree step's database gave the same count, and showed that the tile to column adder paths had two ends below 8 ps (least 4.8 ps) before that repair and 18.0 ps after it. Without the option that pads only the ends that miss, the repair also keeps slack in hand at ends that meet the margin, and on global routes it has room to spare, so it padded most column inputs. The global routes also make the clock look worse than it is: on the same column path the capture clock was estimated at 260.6 ps and the tile pin at 137.5 ps (slack 15.0 ps without a buffer), against 225.7 and 124.0 ps extracted.
+The buffers were not put there for that margin. Only one of them exists at the tree step. The route stage added 2,071 hold buffers on global routes, and its log shows that only 105 ends missed the 8 ps margin before it. Replaying the stage on the tree step's database gave the same count, and showed that the tile to column adder paths had two ends below 8 ps (least 4.8 ps) before that repair and 18.0 ps after it. Without the option that pads only the ends that miss, the repair also keeps slack in hand at ends that meet the margin, and on global routes it has room to spare, so it padded most column inputs. The global routes also make the clock look worse than it is: on the same column path the capture clock was estimated at 260.6 ps and the tile pin at 137.5 ps (slack 15.0 ps without a buffer), against 225.7 and 124.0 ps extracted.
 
 Commit 48d6121 pads only the ends that miss in the route stage's hold repair, as the routed ECO already does. It was run from the route stage with 4 threads:
 
@@ -400,7 +400,7 @@ Flat timing of both levels (``make flat-timing``) passes in every mode and corne
 
 The worst flat hold is a ring input in both (``u_ring_input.input_data[260]`` at +1.6 ps). The flow's route stage used to leave extra slack there, and the ECO now pads the ring inputs to 16 ps against the top's own reference register and no further. In flat timing the mean clock arrival takes in the tiles' 28,000 registers, which are clocked 6.2 ps (FF) and 16.6 ps (SS) before the top's 5,115 registers (3.3 and 14.3 ps on the release build), so the flat reference is earlier and the ring inputs' early edge comes sooner. The ECO's 16 ps of hold is therefore still needed. With 8 ps, the same offset would leave the ring inputs about 6 ps short in flat timing (not run).
 
-The tree step's hold repair was left with the same habit. Commit f681c53 pads only the ends that miss there too (through ``repair_hold_missed`` in ``tools/``), and was run from the floorplan with 4 threads. The floorplan, placement and scan stages came out as before. The tree step still found 818 ends under 8 ps and added 1,934 hold buffers instead of 2,099.
+The tree step's hold repair was left with the same habit. Commit f681c53 pads only the ends that miss there too (through ``repair_hold_missed`` in ``tools/``), and was run from the floorplan with 4 threads. The floorplan, placement and scan stages gave the same summaries as before. The tree step still found 818 ends under 8 ps and added 1,934 hold buffers instead of 2,099.
 
 .. list-table::
    :header-rows: 1
@@ -475,9 +475,9 @@ What is left
 
 The 2,721 hold buffers that remain were traced as before (f681c53, final database, FF). Without their buffers, most ends of the first two classes below would miss hold outright, and the shift paths would fall below the flow's margins:
 
-* 926 buffers on ring input and feeder registers fed from their ports (523 ends). The input budgets start at the register nearest the mean clock arrival with a minimum of 0 ps, and the capturing register's late edge trails that reference's early edge by about 25 ps at FF (OCV on the branches below the line, and the band's spread). The ECO's 16 ps come on top, for flat timing.
+* 926 buffers in chains that end on ring input and feeder registers (537 ends, 465 of them fed from their ports). The input budgets start at the register nearest the mean clock arrival with a minimum of 0 ps, and the capturing register's late edge trails that reference's early edge by about 25 ps at FF (OCV on the branches below the line, and the band's spread). The ECO's 16 ps come on top, for flat timing.
 * 603 buffers on ends inside the ring buffer, most of them the SRAMs' write data inputs at 45 to 80 ps each, although the SRAMs are clocked 20 ps after the registers. The SRAM has only a typical view, with 10% derates either way.
-* Scan shift paths from flop to flop, about 15 ps on each of some 150 ends.
+* Scan shift paths from flop to flop, about 15 ps on each of some 180 ends (counted on 48d6121).
 * 1,159 buffers in chains that end on a repair buffer (``rebuffer*``, ``load_slew*``), which were not traced further.
 
 Proposals for these, none of them run: a tap for the ring input registers that shares more of the band's branch with the reference register, and the SRAM lag set from the SRAMs' own hold rather than 20 ps.
