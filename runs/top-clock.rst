@@ -475,7 +475,7 @@ What is left
 
 The 2,721 hold buffers that remain were traced as before (f681c53, final database, FF). Without their buffers, most ends of the first two classes below would miss hold outright, and the shift paths would fall below the flow's margins:
 
-* 926 buffers in chains that end on ring input and feeder registers (537 ends, 465 of them fed from their ports). The input budgets start at the register nearest the mean clock arrival with a minimum of 0 ps, and the capturing register's late edge trails that reference's early edge by about 25 ps at FF (OCV on the branches below the line, and the band's spread). The ECO's 16 ps come on top, for flat timing.
+* 926 buffers in chains that end on ring input and feeder registers (537 ends: 465 fed from their ports, the rest scan shift ends). The input budgets start at the register nearest the mean clock arrival with a minimum of 0 ps, and the capturing register's late edge trails that reference's early edge by about 25 ps at FF (OCV on the branches below the line, and the band's spread). The ECO's 16 ps come on top, for flat timing.
 * 603 buffers on ends inside the ring buffer, most of them the SRAMs' write data inputs at 45 to 80 ps each, although the SRAMs are clocked 20 ps after the registers. The SRAM has only a typical view, with 10% derates either way.
 * Scan shift paths from flop to flop, about 15 ps on each of some 180 ends (counted on 48d6121).
 * 1,159 buffers in chains that end on a repair buffer (``rebuffer*``, ``load_slew*``), which were not traced further.
