@@ -356,3 +356,13 @@ One row per run that decided something; each has a record beside this table. Sla
      - 100
      - 0
      - 4,030
+   * - top-clock, SRAMs 40 ps ahead, routed ECO sizes only
+     - top
+     - 27851a2
+     - final (flow); flat timing; sign-off --only slack, electrical, power
+     - +8.0
+     - 0
+     - +9.2
+     - 118
+     - 0
+     - 3,885

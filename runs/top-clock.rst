@@ -480,4 +480,69 @@ The 2,721 hold buffers that remain were traced as before (f681c53, final databas
 * Scan shift paths from flop to flop, about 15 ps on each of some 180 ends (counted on 48d6121).
 * 1,159 buffers in chains that end on a repair buffer (``rebuffer*``, ``load_slew*``), which were not traced further.
 
-Proposals for these, none of them run: a tap for the ring input registers that shares more of the band's branch with the reference register, and the SRAM lag set from the SRAMs' own hold rather than 20 ps.
+A proposal for the ports, not run: a tap for the ring input registers that shares more of the band's branch with the reference register.
+
+SRAMs ahead of the registers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The SRAMs were aimed 20 ps after the registers, for hold at their inputs. That is the wrong way round for their inputs: the SRAM's view holds each input 50 ps after its clock edge at FF, and a later edge asks the data to stay longer. The worst write data path on f681c53::
+
+    u_ring_input.write_data[396]$_DFFE_PP_/CLK     207.2   register, early (FF)
+    u_ring_buffer.g_bank[3].u_ring_bank.u_sram/wd_in[12]   309.4
+    u_ring_buffer.g_bank[3].u_ring_bank.u_sram/clk 254.1   behind seven delay buffers, late
+    clock uncertainty, reconvergence, hold         +8.0, -18.2, +50.0
+    slack                                           15.5
+
+The SRAMs' other paths had room: read data to the registers +184 ps of hold and +274 ps of setup at SS, write data +208 ps of setup. Commit eea1a8b aims the SRAMs 40 ps before the registers (``sram_lag_ps -40``). It was run from the scan stage. The tree step then added 486 hold buffers instead of 2,101, and the SRAMs 10 delay buffers instead of 35. The first routed ECO round, however, buffered 2,028 nets to close 22 ends at -25 ps of TNS, rerouted 7,871 nets, and ended at -138.8 ps, and the second round left -86.2 ps. The same step had taken the ECO of 8ab6fb7 to -233.9 ps. Commit 27851a2 lets the ECO's setup repair size cells but add no buffers, and the ECO was run again on the same route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release (3d764d8)
+     - f681c53
+     - 27851a2
+   * - tree step, setup WNS / TNS at SS (ps)
+     - -60.4 / -253
+     - -60.4 / -344
+     - -63.5 / -354
+   * - route stage, setup WNS / TNS at SS (ps)
+     - -68.7 / -107
+     - -46.0 / -677
+     - -18.8 / -349
+   * - first ECO round, setup WNS at SS (ps)
+     - -10.6
+     - +3.9
+     - -130.5
+   * - final, setup WNS at SS / hold WNS at FF (ps)
+     - +9.3 / +16.2
+     - +6.8 / +15.5
+     - +6.3 / +16.1
+   * - final cells / buffers / clock buffers
+     - 29,706 / 6,449 / 279
+     - 27,886 / 4,629 / 279
+     - 26,138 / 2,994 / 254
+   * - final cell area (um2)
+     - 4,196.8
+     - 4,030.4
+     - 3,885.0
+   * - hold buffers at the final step
+     - 4,554
+     - 2,721
+     - 1,081
+   * - flat timing, func_ss setup / func_ff hold (ps)
+     - +3.0 / +5.3
+     - +6.6 / +4.1
+     - +6.3 / +6.7
+   * - global route after repair, places over capacity (tracks)
+     - 99 (138)
+     - 73 (100)
+     - 74 (118)
+
+On 27851a2 the SRAMs' clock pins arrive 46 ps before the registers at SS (305.8 against 351.8 ps late). The read data keeps +134 ps of hold and +315 ps of setup at SS, the write data +171 ps of setup, and the worst write data hold is +16.2 ps at FF. Of the 1,081 hold buffers left, 914 pad the ring input and feeder registers. The first ECO round still ends far off (-130.5 ps) and the second round mends it. Flat timing passes in every mode and corner, and so do sign-off's slack and electrical checks::
+
+    PASS  electrical   13 of 13 items passed, 99 s
+    PASS  slack        36 of 36 items passed, 99 s
+    figures: period_ns=0.709 setup_slack_ns=0.008006 hold_slack_ns=0.009211
+
+The worst setup path is ``u_column_1.sum_q[103]`` to ``u_column_2.sum_q[124]`` at SS (+8.0 ps) and the worst hold ``u_control_pipe.channel_rank[7][2]`` to ``u_ring_buffer.read_pair_channel[2]`` at FF (+9.2 ps). The power check (``--only power``) gives the top's own cells 22.49 mW (23.47 mW for the release), of which the hold buffers take 0.54 mW (1.19 mW) and the clock 5.50 mW (5.67 mW). The rest of sign-off (clocks, routing, IR drop, DRC, LVS and so on) was not run on this layout.
