@@ -493,7 +493,7 @@ The SRAMs were aimed 20 ps after the registers, for hold at their inputs. That i
     clock uncertainty, reconvergence, hold         +8.0, -18.2, +50.0
     slack                                           15.5
 
-The SRAMs' other paths had room: read data to the registers +184 ps of hold and +274 ps of setup at SS, write data +208 ps of setup. Commit eea1a8b aims the SRAMs 40 ps before the registers (``sram_lag_ps -40``). It was run from the scan stage. The tree step then added 486 hold buffers instead of 2,101, and the SRAMs 10 delay buffers instead of 35. The first routed ECO round, however, buffered 2,028 nets to close 22 ends at -25 ps of TNS, rerouted 7,871 nets, and ended at -138.8 ps, and the second round left -86.2 ps. The same step had taken the ECO of 8ab6fb7 to -233.9 ps. Commit 27851a2 lets the ECO's setup repair size cells but add no buffers, and the ECO was run again on the same route:
+The SRAMs' other paths had room: read data to the registers +184 ps of hold and +274 ps of setup at SS, write data +208 ps of setup. Commit eea1a8b aims the SRAMs 40 ps before the registers (``sram_lag_ps -40``). It was run from the scan stage. The tree step then added 486 hold buffers instead of 2,101, and the SRAMs 10 delay buffers instead of 35. The first routed ECO round, however, buffered 2,028 nets to close 22 ends at -25 ps of TNS, rerouted 7,871 nets, and ended at -138.8 ps, and the second round left -86.2 ps. The first ECO round of 8ab6fb7 had likewise added 1,989 buffers and ended at -233.9 ps; its log was not kept, so whether the same step did it was not checked. Commit 27851a2 lets the ECO's setup repair size cells but add no buffers, and the ECO was run again on the same route:
 
 .. list-table::
    :header-rows: 1
