@@ -546,3 +546,5 @@ On 27851a2 the SRAMs' clock pins arrive 46 ps before the registers at SS (305.8 
     figures: period_ns=0.709 setup_slack_ns=0.008006 hold_slack_ns=0.009211
 
 The worst setup path is ``u_column_1.sum_q[103]`` to ``u_column_2.sum_q[124]`` at SS (+8.0 ps) and the worst hold ``u_control_pipe.channel_rank[7][2]`` to ``u_ring_buffer.read_pair_channel[2]`` at FF (+9.2 ps). The power check (``--only power``) gives the top's own cells 22.49 mW (23.47 mW for the release), of which the hold buffers take 0.54 mW (1.19 mW) and the clock 5.50 mW (5.67 mW). The rest of sign-off (clocks, routing, IR drop, DRC, LVS and so on) was not run on this layout.
+
+The scan to route stages of 27851a2 came from eea1a8b, whose scripts for those stages are the same. A rebuild of the whole top from the floorplan on 27851a2 gave the same tree step, route and final DEF byte for byte (3 min 49 s with 4 threads).
