@@ -133,17 +133,18 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $
 mend_gated_branches
 
 # BALANCE
-# Timed with the tree's wires, the registers are aimed at the tiles' insertion delay after the mean tile pin.
+# Timed with the tree's wires, the registers are aimed at the tiles' insertion delay after the mean tile pin,
+# as the tile's SS view states it for a sharp edge.
 # Each branch moves up the line by as many stages as its latest tap comes late, and each tap then gets buffers
-# ahead of it until its registers are clocked on time. The SRAMs are clocked a little later, for hold at their
-# inputs.
+# ahead of it until its registers are clocked on time. The SRAMs are aimed sram_lag_ps after the registers.
 set ::clock_tree_built 1
 read_sdc constraints/essence_bf.flow.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set line_step [expr {[get_property [get_pins clk_line_1/Y] arrival_max_rise] - [get_property [get_pins clk_line_0/Y] arrival_max_rise]}]
 set tile_arrival [mean_arrival [lmap tile [instances_of $tile_master] {expr {"[$tile getName]/clk"}}]]
-set register_target [expr {$tile_arrival + $tile_insertion_ps}]
+set tile_insertion [liberty_clock_tree_delay $::env(TILE_LIB) clk $tile_clock_edge_ps]
+set register_target [expr {$tile_arrival + $tile_insertion}]
 set taps {}
 foreach net $tap_nets {
   set driver [$net getFirstOutput]
@@ -172,8 +173,8 @@ foreach branch $branches late $lates {
   puts [format "clock: %s %.1f ps late from the line's end, fed from stage %d" [$branch getName] $late $stage]
 }
 estimate_parasitics -placement
-puts [format "clock: tile pins at %.1f ps, registers aimed at %.1f ps, line stages of %.1f ps" \
-  $tile_arrival $register_target $line_step]
+puts [format "clock: tile pins at %.1f ps, tile insertion %.1f ps, registers aimed at %.1f ps, line stages of %.1f ps" \
+  $tile_arrival $tile_insertion $register_target $line_step]
 balance_taps [concat $taps [lmap buffer $sram_buffers {list $buffer [expr {$register_target + $sram_lag_ps}]}]] $delay_buffer $line_step
 detailed_placement
 set_dont_touch [get_cells clk_*]
@@ -200,14 +201,14 @@ report_clock_levels $::env(OUT)/clock_levels.rpt
 # them: free, their hold checks from a port with no delay would pad the whole enable tree, which
 # no mode times. Scan inputs are timed either way, so shift paths get their hold cells too. Hold
 # is repaired at both corners with 8 ps of margin for what flat timing and extraction may add,
-# and a last setup pass wins back what the hold cells took.
+# at the ends that miss it only, and a last setup pass wins back what the hold cells took.
 set test_controls [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 $test_controls
 optimization_effort high
 repair_timing -setup -setup_margin 10
 optimization_effort normal
-repair_timing -hold -hold_margin 8
+repair_hold_missed 8
 repair_timing -setup -setup_margin 10
 unset_case_analysis $test_controls
 
