@@ -354,6 +354,11 @@ Layers and power
 
 The tile routes M1 to M6 and the top M1 to M7, so the top crosses a tile only north to south on M7. M8 and M9 carry the top's power mesh, which reaches each tile's M6 straps through M7 straps and the SRAMs' M4 pins through M5 straps. The top's own cells hang on M5 straps every 5.4 um. The M8 straps run east to west at a 10.8 um pitch, so that three pairs cross the band between the SRAM rows, whose north edge had 5 to 6% of drop with one pair. One more pair, 0.8 um wide, runs half a pitch above the mesh's last pair in the band along the band's north edge, over the band alone, since the band's top rows otherwise hang on 7 um of M5 strap. The SRAM grid starts 0.12 um in from each SRAM's west edge, which puts four pairs of M5 straps over every SRAM. The mesh keeps off the south strip, where vias down to M5 would block the tiles' south pins; three one-track M4 straps of VSS run along the strip and join its VSS stubs, which were otherwise fed only between the tiles (runs/top-power.rst). Every via stack from M5 to M8 has four rows of cuts: twenty rows leave an M6 pad 1.6 um high, which breaks the largest M6 width of 0.64 um and blocks the channel's M6 tracks (runs/top-signoff.rst). The M9 straps, 21.6 um apart, are the supply pins.
 
+Power
+~~~~~
+
+Power is judged at the typical corner on the workload's activity, where the sample port carries a valid channel in about a third of the cycles. A channel with valid 0 carries no data, so the feeder loads its lane samples, frame start and channel index, and the ring input its input register, only with a valid channel. The lanes, the tiles' multipliers and the column adders then stand still through idle beats. The tracking registers of every beam sit behind clock gates. The band's data registers keep load enables instead of gates: behind a gate and its tree they would be clocked about 40 ps after the band, which already takes the delay line's second stage. No register is cloned at either level (*Register cloning*). The figures of each attempt are in *Power recovery*.
+
 Pictures
 ~~~~~~~~
 
