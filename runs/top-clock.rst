@@ -548,3 +548,8 @@ On 27851a2 the SRAMs' clock pins arrive 46 ps before the registers at SS (305.8 
 The worst setup path is ``u_column_1.sum_q[103]`` to ``u_column_2.sum_q[124]`` at SS (+8.0 ps) and the worst hold ``u_control_pipe.channel_rank[7][2]`` to ``u_ring_buffer.read_pair_channel[2]`` at FF (+9.2 ps). The power check (``--only power``) gives the top's own cells 22.49 mW (23.47 mW for the release), of which the hold buffers take 0.54 mW (1.19 mW) and the clock 5.50 mW (5.67 mW). The rest of sign-off (clocks, routing, IR drop, DRC, LVS and so on) was not run on this layout.
 
 The scan to route stages of 27851a2 came from eea1a8b, whose scripts for those stages are the same. A rebuild of the whole top from the floorplan on 27851a2 gave the same tree step, route and final DEF byte for byte (3 min 49 s with 4 threads).
+
+Not kept
+~~~~~~~~
+
+The hold repairs that pad only missing ends (48d6121, f681c53 with its hook a0ddfd2), the SRAMs aimed 40 ps ahead (eea1a8b) and the routed setup repair without buffers (27851a2) were reverted before release 1.2. On the frozen outline they leave the top's utilization at 60.9% (3,996 of 6,562 um2 with the feeder's idle-beat hold of 93bcb28, flow setup +8.3 ps, hold +16.0 ps, 26,138 cells), below the specification's 66% and outside the floorplan check's 2 points. That layout's own cells drew 22.49 mW without the idle-beat hold; the power goals of both levels are met without these changes (*Power recovery*). The tile insertion read from the view (520f9fc) stays, as its layout is the release's.
