@@ -107,3 +107,13 @@ Attempt 3: register cloning at the top (dropped)
 ------------------------------------------------
 
 See *Register cloning*, section "Cloning at the top".
+
+Attempt 4: hold padding at the top (not kept)
+---------------------------------------------
+
+Of the top's 4,554 hold buffers (1.19 mW), 1,223 padded column adder inputs that met hold by about 48 ps without them: the route stage's hold repair on global routes also padded ends that met its margin. Padding only the ends that miss, at the route and tree steps, with the SRAMs clocked 40 ps ahead of the registers and the routed setup repair sizing instead of buffering, left 1,081 hold buffers, 26,138 cells and 22.49 mW in the top's own cells on release 1.1's RTL, with sign-off setup +8.0 ps and hold +9.2 ps (*Top clock structure*, section Hold buffers at the top). Built with the idle-beat hold, the top's utilization fell to 60.9%, outside the specification's 66% by more than the floorplan check's 2 points on the frozen outline, and the clocks check failed one feeder register's port skew at FF by 0.3 ps. The changes were reverted. The 16 ps of hold that the ECO keeps for flat timing at the ports is still needed: with 8 ps the ring inputs would miss by about 6 ps.
+
+Attempt 5: threshold swaps in the tile's ECO (not kept)
+-------------------------------------------------------
+
+A step after the tile's routed repair moved each cell off the clock tree and off the port paths to the slowest flavour that kept 5 ps of setup and 8 ps of hold at its pins. On release 1.1's activity the tile's sign-off power fell from 10.33 to 10.08 mW, and its sign-off setup from +17.0 to +8.1 ps (the slow view's minimum period from 696.8 to 706.4 ps). With port paths swapped too, the tile's views slowed by up to 138 ps and the top missed setup by 12 to 69 ps. OpenROAD's power recovery in the repair (``repair_timing -recover_power``) took setup negative at 10 to 100% and was undone, and downsizing every cell with 40 ps of slack saved 0.02 mW at SS. Leaf clock buffers of BUFx6f in place of 97 of the 111 BUFx12f saved 0.14 mW at SS and made the tile's insertion 10 ps longer. None of these is in the flow: the tile meets its goal by 1.8 mW with the idle-beat hold, and a 0.25 mW saving does not pay for half its setup margin.
