@@ -82,7 +82,7 @@ $(TOP_DIR)/route/essence_bf.def: $(TOP_DIR)/cts/essence_bf.def flow/top/route.tc
 # ECO
 # Repairs what the routed top still misses on extracted wires, and routes the change and the
 # last router violations again.
-eco-top: $(TOP_DIR)/eco_2/essence_bf.def
+eco-top: $(TOP_DIR)/eco_3/essence_bf.def
 
 $(TOP_DIR)/eco/essence_bf.def: $(TOP_DIR)/route/essence_bf.def flow/top/eco.tcl $(TOP_SDC) $(TOP_LATE_COMMON)
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -98,6 +98,13 @@ $(TOP_DIR)/eco_2/essence_bf.def: $(TOP_DIR)/eco/essence_bf.def flow/top/eco.tcl 
 	  $(PNR) -log $(@D)/eco.log flow/top/eco.tcl > /dev/null
 	cat $(@D)/before/summary.rpt $(@D)/summary.rpt
 
+# A third round buffers the nets that the second round's routing detoured past the slew limit.
+$(TOP_DIR)/eco_3/essence_bf.def: $(TOP_DIR)/eco_2/essence_bf.def flow/top/eco.tcl $(TOP_SDC) $(TOP_LATE_COMMON)
+	rm -rf $(@D) && mkdir -p $(@D)
+	IN=$(TOP_DIR)/eco_2/essence_bf.odb SPEF=$(TOP_DIR)/eco_2/essence_bf.spef OUT=$(@D) $(TOP_CORNER_MACROS) \
+	  $(PNR) -log $(@D)/eco.log flow/top/eco.tcl > /dev/null
+	cat $(@D)/before/summary.rpt $(@D)/summary.rpt
+
 # FINAL
 # Fill, the final database, netlist and parasitics, and the GDS: the kit's cells, the tile's own
 # GDS, and the SRAM as a black box, since the kit has no layout of it.
@@ -106,9 +113,9 @@ TOP_GDS_CELLS = $(TILE_CELL_GDS) $(TILE_DIR)/final/bf_tile.gds
 
 final-top: $(TOP_DIR)/final/essence_bf.gds $(TOP_DIR)/final/essence_bf.v
 
-$(TOP_DIR)/final/essence_bf.def: $(TOP_DIR)/eco_2/essence_bf.def flow/top/final.tcl $(TOP_SDC) $(TOP_LATE_COMMON)
+$(TOP_DIR)/final/essence_bf.def: $(TOP_DIR)/eco_3/essence_bf.def flow/top/final.tcl $(TOP_SDC) $(TOP_LATE_COMMON)
 	rm -rf $(@D) && mkdir -p $(@D)
-	IN=$(TOP_DIR)/eco_2/essence_bf.odb OUT=$(@D) $(TOP_CORNER_MACROS) $(PNR) -log $(@D)/final.log flow/top/final.tcl > /dev/null
+	IN=$(TOP_DIR)/eco_3/essence_bf.odb OUT=$(@D) $(TOP_CORNER_MACROS) $(PNR) -log $(@D)/final.log flow/top/final.tcl > /dev/null
 	cat $(@D)/clock_levels.rpt $(@D)/summary.rpt
 
 $(TOP_DIR)/final/essence_bf.v: $(TOP_DIR)/final/essence_bf.def

@@ -30,8 +30,11 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 foreach layer $pin_free_layers {
   set_global_routing_layer_adjustment $layer 0.0
 }
+# Drivers that the extraction puts near the slew limit are read before the global routes replace it.
+set detoured [detoured_drivers $detour_slew]
 global_route -start_incremental
 set before [layout_snapshot]
+buffer_drivers $detoured $slow_driver_buffer [file tail $::env(OUT)]_detour
 repair_design
 # The top keeps a third of its rows free, so the setup repair may spend area to close the last misses.
 area_per_period 10

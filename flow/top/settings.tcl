@@ -85,6 +85,7 @@ set clone_inverter_master INVx3_ASAP7_75t_R
 set eco_hold_margin 16                    ;# ps
 set slow_driver_slew 120                  ;# ps; a driver on a late path with an edge this slow gets a buffer beside it
 set slow_driver_buffer BUFx4f_ASAP7_75t_SL
+set detour_slew 280                       ;# ps at SS, extracted; detoured nets reached 351 ps against the 320 ps limit
 
 # PICTURE
 set image_resolution 0.1

@@ -7,7 +7,7 @@ set trunk_buffer BUFx16f_ASAP7_75t_SL
 set tile_buffer BUFx16f_ASAP7_75t_SL
 set delay_buffer BUFx6f_ASAP7_75t_SL
 set register_delay_stages 8
-set west_taps 2
+set west_taps 4             ;# with 2 the feeder's port registers came 37 ps before the ports' mean at FF
 set band_taps 8
 set tile_clock_edge_ps 10     ;# a sharp edge at the tile pin, where the tile view's clock tree delay is read
 set sram_lag_ps 20
@@ -622,6 +622,44 @@ proc reroute_violations {report prefix} {
 # cell, most often a register's QN, on a long wire across the channel. The setup repair leaves
 # them, since on routed wires it prices a buffer above its gain. Each gets a buffer beside it that
 # takes all its loads, placed at the driver's pin. Returns the buffers' names.
+# Drivers of signal nets on which an extracted load slew is over slew_min. The routed repair
+# estimates wires from global routes, which miss the detours of detailed routing.
+proc detoured_drivers {slew_min} {
+  set drivers {}
+  set seen [dict create]
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet *] -filter "direction == input"] {
+    set slew [expr {max([get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+    if {$slew < $slew_min} continue
+    set pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $load] -filter "direction == output"]
+    if {[llength $pin] != 1 || [dict exists $seen [get_full_name $pin]]} continue
+    dict set seen [get_full_name $pin] 1
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    lappend drivers [list $iterm $slew]
+  }
+  return $drivers
+}
+
+# A buffer beside each given driver takes over its net.
+proc buffer_drivers {drivers cell prefix} {
+  set index 0
+  foreach entry $drivers {
+    lassign $entry iterm slew
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [$inst getLocation] x y
+    }
+    set buffer_name ${prefix}_$index
+    insert_buffer -net [[$iterm getNet] getName] -buffer_cell $cell -buffer_name $buffer_name \
+      -location [list [micron $x] [micron $y]]
+    puts [format "detoured net %s/%s (%.0f ps): %s" [$inst getName] [[$iterm getMTerm] getName] $slew $buffer_name]
+    incr index
+  }
+}
+
 proc buffer_slow_drivers {slack_max slew_min cell prefix} {
   set nets [dict create]
   foreach path [find_timing_paths -path_delay max -slack_max $slack_max -group_path_count 1000 \
