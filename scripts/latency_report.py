@@ -62,23 +62,27 @@ def register_counts(design, start_net, cone):
     counts above COUNT_CAP, which mark a loop on the way."""
     found = defaultdict(set)
     loops = set()
-    seen = {(start_net, 0)}
-    stack = [(start_net, 0)]
+    seen = {(start_net, 0, None)}
+    stack = [(start_net, 0, None)]
     while stack:
-        net, count = stack.pop()
+        net, count, last = stack.pop()
         for bit in design.output_ports.get(net, ()):
             found[bit].add(count)
         for cell, pin in design.loads.get(net, ()):
             if id(cell) not in cone or (pin in TEST_PINS and cell.master.is_register):
                 continue
+            # A register's path back to its own input is its load enable holding the value, not a stage.
+            if cell.master.is_register and id(cell) == last:
+                continue
             stages = count + 1 if cell.master.is_register else count
             if stages > COUNT_CAP:
                 loops.add(stages)
                 continue
+            here = id(cell) if cell.master.is_register else last
             for _, out in cell.outputs:
-                if (out, stages) not in seen:
-                    seen.add((out, stages))
-                    stack.append((out, stages))
+                if (out, stages, here) not in seen:
+                    seen.add((out, stages, here))
+                    stack.append((out, stages, here))
     return found, loops
 
 
