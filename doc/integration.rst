@@ -110,26 +110,26 @@ The timing views give the insertion delay of ``clk`` as its clock-tree arcs (ear
      - reference arrival, early (ps)
      - reference arrival, late (ps)
    * - SS
-     - 292.2
-     - 352.9
-     - 321.2
-     - 333.4
-     - 306.9
-     - 351.7
+     - 285.6
+     - 347.1
+     - 322.2
+     - 334.3
+     - 299.2
+     - 344.8
    * - TT
-     - 232.1
-     - 279.9
-     - 238.7
-     - 247.1
-     - 239.2
-     - 273.5
+     - 226.9
+     - 275.8
+     - 239.6
+     - 248.0
+     - 233.7
+     - 268.6
    * - FF
-     - 192.1
-     - 241.5
-     - 195.2
-     - 201.5
-     - 205.6
-     - 234.6
+     - 188.5
+     - 238.2
+     - 196.0
+     - 202.2
+     - 200.3
+     - 229.5
 
 The tiles' own trees hang below the top's tree, and the views count them in.
 
