@@ -87,7 +87,9 @@ The supply pins are straps on M9 that run the height of the block, from y = 1.07
 
 Straps of one net stand 21.6 um apart, and each ``VSS`` strap stands 2.6 um west of a ``VDD`` strap. The chip connects them from above, through V9 to its pad layer, over the whole height of each strap. M9 is fully obstructed, so no chip strap on M9 can cross the block.
 
-The static drop inside the block, from its M9 straps to the cells, is budgeted at 3% of the supply, 1.0% in each tile and 2.0% in the top (*Essence-BF plan*, section Budgets). The chip's own drop up to the straps must come on top of that. Sign-off measures the block's share with every strap held at the supply, and each SRAM taken at 3.5 mW. The SRAM power is an estimate (see SRAM model). The sign-off puts the top's worst drop at 1.35% on VDD and 1.41% on VSS (the README, section Targets and results).
+The static drop inside the block, from its M9 straps to the cells, is budgeted at 3% of the supply, 1.0% in each tile and 2.0% in the top (*Essence-BF plan*, section Budgets). The chip's own drop up to the straps must come on top of that. Sign-off measures the block's share with every strap held at the supply, and each SRAM taken at 3.5 mW. The SRAM power is an estimate (see SRAM model). The sign-off puts the top's worst drop at 1.12% on VDD and 1.31% on VSS (the README, section Targets and results).
+
+The block draws 127.13 mW at the typical corner on the specification's workload (4,811 cycles at 709 ps, a valid channel in about a third of them), from the sign-off run of release 1.2: eight tiles at 7.51 mW each from the tile's own run, six SRAMs at 7.48 mW each, and the top's own cells at 22.16 mW. The SRAMs' share is their Liberty power at the typical corner (about 3.98 mW each at the workload) plus the 3.5 mW that the specification adds to each, and is an estimate (see SRAM model). Idle beats cost little: the feeder and the ring input hold their data through them, so a stream with more idle beats draws less.
 
 Clocks
 ------

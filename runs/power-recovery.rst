@@ -117,3 +117,64 @@ Attempt 5: threshold swaps in the tile's ECO (not kept)
 -------------------------------------------------------
 
 A step after the tile's routed repair moved each cell off the clock tree and off the port paths to the slowest flavour that kept 5 ps of setup and 8 ps of hold at its pins. On release 1.1's activity the tile's sign-off power fell from 10.33 to 10.08 mW, and its sign-off setup from +17.0 to +8.1 ps (the slow view's minimum period from 696.8 to 706.4 ps). With port paths swapped too, the tile's views slowed by up to 138 ps and the top missed setup by 12 to 69 ps. OpenROAD's power recovery in the repair (``repair_timing -recover_power``) took setup negative at 10 to 100% and was undone, and downsizing every cell with 40 ps of slack saved 0.02 mW at SS. Leaf clock buffers of BUFx6f in place of 97 of the 111 BUFx12f saved 0.14 mW at SS and made the tile's insertion 10 ps longer. None of these is in the flow: the tile meets its goal by 1.8 mW with the idle-beat hold, and a 0.25 mW saving does not pay for half its setup margin.
+
+Result at release 1.2
+---------------------
+
+The release layouts are built from commit 938d517: the tile as in release 1.1, the top with the idle-beat hold, the frozen outline, the ECO's third round and the west column's four clock taps (c902a46). With two taps the feeder's port registers came 37.5 ps before the ports' mean arrival at FF (limit 35.45 ps), and nets that the second ECO round's routing detoured read up to 351 ps of slew against 320 ps. Both levels give SIGNOFF PASS with their goals. By kind, from ``make power-report`` on the release run (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - tile, 1.1
+     - tile, 1.2
+     - top's own, 1.1
+     - top's own, 1.2
+   * - clock tree
+     - 1.375
+     - 1.375
+     - 5.672
+     - 5.883
+   * - registers
+     - 3.064
+     - 2.938
+     - 10.638
+     - 9.705
+   * - clock gates
+     - 0.033
+     - 0.033
+     - 0.003
+     - 0.003
+   * - repair, hold and port buffers
+     - 1.498
+     - 0.681
+     - 3.492
+     - 3.292
+   * - logic
+     - 4.361
+     - 2.486
+     - 3.669
+     - 3.273
+   * - total
+     - 10.331
+     - 7.513
+     - 23.473
+     - 22.156
+   * - level figure (goal)
+     - 10.33 (9.3)
+     - 7.51 (9.3)
+     - 150.98 (141.0)
+     - 127.13 (141.0)
+   * - sign-off setup / hold (ps)
+     - +17.0 / +8.2
+     - +17.0 / +8.2
+     - +10.1 / +10.3
+     - +2.9 / +12.1
+   * - placed cells, cell area
+     - 26,954, 3,686 um2
+     - 26,954, 3,686 um2
+     - 29,706, 4,197 um2
+     - 30,433, 4,268 um2
+
+The top's own cells fell by 1.3 mW (5.6%), short of the tenth that the goal's arithmetic had in view. The band's 2,304 enable registers, the 184 BUFx12f leaf buffers (4.2 mW, about half of it their internal power) and the hold buffers remain the largest parts. Register shares behind a clock gate: 2,312 of 3,500 in the tile (66.1%), 95 of 5,109 at the top (1.9%).
