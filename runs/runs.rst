@@ -366,3 +366,53 @@ One row per run that decided something; each has a record beside this table. Sla
      - 118
      - 0
      - 3,885
+   * - power-recovery, top gates on four register groups (not kept)
+     - top
+     - uncommitted, diff of 93bcb28
+     - first routed ECO, stopped (GRT-0232)
+     - -282.0 (route)
+     - -620.8
+     - +4.9
+     - 185
+     - 
+     - 3,950
+   * - power-recovery, 21 slice gates on their own branch (not kept)
+     - top
+     - uncommitted, diff of 93bcb28
+     - global route, stopped
+     - -50.2 (tree)
+     - -218.3
+     - +7.4
+     - 3,279
+     - 
+     - 
+   * - power-recovery, idle-beat hold, fixed outline
+     - top
+     - 10163e9
+     - final (flow); sign-off --only placement, slack, power
+     - +6.4
+     - 0
+     - +12.0
+     - 104
+     - 0
+     - 4,190
+   * - power-recovery, with the top-clock hold changes (not kept)
+     - top
+     - 3cec917
+     - final (flow); sign-off --only placement, slack, power, electrical, clocks
+     - +5.8
+     - 0
+     - +8.8
+     - 124
+     - 0
+     - 3,902
+   * - power-recovery, release layout (third ECO round, four west taps)
+     - top
+     - c902a46
+     - sign-off, PASS
+     - +2.9
+     - 0
+     - +12.1
+     - 162
+     - 0
+     - 4,268
