@@ -27,7 +27,7 @@ Verdicts
      - 127.13 mW (141.0 mW)
      - the project's own items below
 
-The top's setup is +2.9 ps at SS and its hold +12.1 ps at FF; flat timing of both levels passes in
+``make signoff`` ended with exit 2, because the hand-off's read-back of the top's timing view missed at one port (below); every other step passed. The top's setup is +2.9 ps at SS and its hold +12.1 ps at FF; flat timing of both levels passes in
 every mode and corner. Power is taken at the typical corner on the workload's activity. The top's
 figure counts the eight tiles at 7.51 mW, the six SRAMs at their Liberty power plus 3.5 mW each
 (44.86 mW, an estimate) and the top's own cells at 22.16 mW.

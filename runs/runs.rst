@@ -416,3 +416,33 @@ One row per run that decided something; each has a record beside this table. Sla
      - 162
      - 0
      - 4,268
+   * - release-1.2, make signoff from a clean checkout
+     - tile
+     - 938d517
+     - sign-off, PASS (and --release)
+     - +17.0
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 3,686
+   * - release-1.2, make signoff from a clean checkout
+     - top
+     - 938d517
+     - sign-off, PASS; hand-off read-back misses at scan_out[1]
+     - +2.9
+     - 0
+     - +12.1
+     - 162
+     - 0
+     - 4,268
+   * - scan stage buffers the north tiles' chain-end pins (not kept)
+     - top
+     - 3cf3e80 with the change, not committed
+     - final (flow)
+     - -2.4
+     - -2.7
+     - +16.0
+     - 
+     - 0
+     - 4,172
