@@ -98,10 +98,11 @@ $(TOP_DIR)/eco_2/essence_bf.def: $(TOP_DIR)/eco/essence_bf.def flow/top/eco.tcl 
 	  $(PNR) -log $(@D)/eco.log flow/top/eco.tcl > /dev/null
 	cat $(@D)/before/summary.rpt $(@D)/summary.rpt
 
-# A third round buffers the nets that the second round's routing detoured past the slew limit.
+# A third round buffers the nets that the second round's routing detoured past the slew limit, and
+# the tile outputs on long wires.
 $(TOP_DIR)/eco_3/essence_bf.def: $(TOP_DIR)/eco_2/essence_bf.def flow/top/eco.tcl $(TOP_SDC) $(TOP_LATE_COMMON)
 	rm -rf $(@D) && mkdir -p $(@D)
-	IN=$(TOP_DIR)/eco_2/essence_bf.odb SPEF=$(TOP_DIR)/eco_2/essence_bf.spef OUT=$(@D) $(TOP_CORNER_MACROS) \
+	IN=$(TOP_DIR)/eco_2/essence_bf.odb SPEF=$(TOP_DIR)/eco_2/essence_bf.spef OUT=$(@D) FAR_TILE_OUTPUTS=1 $(TOP_CORNER_MACROS) \
 	  $(PNR) -log $(@D)/eco.log flow/top/eco.tcl > /dev/null
 	cat $(@D)/before/summary.rpt $(@D)/summary.rpt
 

@@ -31,9 +31,10 @@ SRAM = re.compile(r"^fakeram")
 # The tree builder's buffers and dummy loads, and the top's own trunk, tile H, delay line, taps and
 # the balancing buffers ahead of them.
 TREE = re.compile(r"^(clkbuf_|clkload\d|clk_(root|spine|tiles?|line|trunk|column|west|gate|band|sram)(_|$))")
-# Repair, hold and port buffers of the placer, tree and ECO stages, the ECO's buffers beside detoured drivers, the scan port buffers and the
-# drivers that register cloning puts in front of a register's loads.
-REPAIR = re.compile(r"^(hold|rebuffer|input|output|load_slew|split|wire)\d+$|slow_driver_\d+$|_detour_\d+$|^scan_port_buffer_\d+$"
+# Repair, hold and port buffers of the placer, tree and ECO stages, the ECO's buffers beside detoured drivers and beside tile outputs
+# on long wires to ports, the scan port buffers and the drivers that register cloning puts in front of a register's loads.
+REPAIR = re.compile(r"^(hold|rebuffer|input|output|load_slew|split|wire)\d+$|slow_driver_\d+$|_detour_\d+$|_tile_output_\d+$"
+                    r"|^scan_port_buffer_\d+$"
                     r"|_(buffer|inverter)\d+$")
 SYNTHESIZED = re.compile(r"^_\d+_$")
 # Logic that the timing repair rebuilt in place of synthesized cones.

@@ -44,6 +44,11 @@ repair_timing_in_place -setup -unplaced -setup_margin 10
 buffer_slow_drivers 10 $slow_driver_slew $slow_driver_buffer [file tail $::env(OUT)]_slow_driver
 repair_timing_in_place -hold -unplaced -hold_margin $eco_hold_margin -missed_only
 unset_case_analysis $test_controls
+# The last round gives a buffer beside it to each tile output that drives a port of the top over a
+# long wire, after the repair, so that only those nets change.
+if {[info exists ::env(FAR_TILE_OUTPUTS)] && $::env(FAR_TILE_OUTPUTS)} {
+  buffer_tile_outputs [far_tile_port_drivers $far_tile_output_um] $far_tile_output_buffer [file tail $::env(OUT)]_tile_output
+}
 legalize_changed [snapshot_masters $before]
 
 # ROUTE THE CHANGES

@@ -86,6 +86,12 @@ set eco_hold_margin 16                    ;# ps
 set slow_driver_slew 120                  ;# ps; a driver on a late path with an edge this slow gets a buffer beside it
 set slow_driver_buffer BUFx4f_ASAP7_75t_SL
 set detour_slew 280                       ;# ps at SS, extracted; detoured nets reached 351 ps against the 320 ps limit
+# The tile's view gives an output arc for one lumped load. Five tile outputs drive scan ports of the
+# top through buffers only, with their nearest load 61 to 141 um away on the routed top of 938d517,
+# and the top's view read scan_out[1] (141 um) 3.5 ps apart from flat timing. A tile output whose
+# nearest load is further than this on such a path gets a buffer beside its pin in the ECO's last round.
+set far_tile_output_um 40
+set far_tile_output_buffer BUFx4f_ASAP7_75t_SL
 
 # PICTURE
 set image_resolution 0.1

@@ -642,6 +642,73 @@ proc detoured_drivers {slew_min} {
   return $drivers
 }
 
+# TILE OUTPUTS ON LONG WIRES TO PORTS
+# Output pins of the hardened tiles that drive an output port of the top through buffers only, and
+# whose nearest load lies more than distance_um away, measured along x and y from the tile's pin.
+# The tile's timing view gives each output arc for one lumped load, which a long wire's resistance
+# makes inexact, and on these paths the top's own view carries that error to the port. Returns
+# {iterm distance port} for each.
+proc far_tile_port_drivers {distance_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "OUTPUT"} continue
+    set net [$port getNet]
+    set driver NULL
+    while {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isBlock] || ![regexp {^BUF} [[$inst getMaster] getName]]} break
+      set net NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} continue
+    lassign [$driver getAvgXY] ok x y
+    if {!$ok} continue
+    set nearest {}
+    foreach load [[$driver getNet] getITerms] {
+      if {$load eq $driver || ![$load isInputSignal]} continue
+      lassign [$load getAvgXY] ok lx ly
+      if {!$ok} continue
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$nearest eq {} || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest ne {} && $nearest > $distance_um * $dbu} {
+      lappend found [list $driver [expr {double($nearest) / $dbu}] [$port getName]]
+    }
+  }
+  return $found
+}
+
+# A buffer beside each given tile output pin takes over its net, so that the tile drives only the
+# wire to the buffer.
+proc buffer_tile_outputs {outputs cell prefix} {
+  set index 0
+  foreach entry $outputs {
+    lassign $entry iterm distance port
+    lassign [$iterm getAvgXY] found x y
+    set buffer_name ${prefix}_$index
+    insert_buffer -net [[$iterm getNet] getName] -buffer_cell $cell -buffer_name $buffer_name \
+      -location [list [micron $x] [micron $y]]
+    puts [format "far tile output %s/%s to %s (%.1f um to its nearest load): buffer %s, numbered by the insertion" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $port $distance $buffer_name]
+    incr index
+  }
+}
+
 # A buffer beside each given driver takes over its net.
 proc buffer_drivers {drivers cell prefix} {
   set index 0
