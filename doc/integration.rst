@@ -113,18 +113,18 @@ The timing views give the insertion delay of ``clk`` as its clock-tree arcs (ear
      - reference arrival, late (ps)
    * - SS
      - 285.6
-     - 347.1
+     - 347.0
      - 322.2
      - 334.3
-     - 299.2
-     - 344.8
+     - 298.7
+     - 345.3
    * - TT
      - 226.9
-     - 275.8
+     - 275.7
      - 239.6
      - 248.0
      - 233.7
-     - 268.6
+     - 268.5
    * - FF
      - 188.5
      - 238.2

@@ -15,16 +15,16 @@ bf_tile,timed_endpoints,14974
 bf_tile,wire_length_um,106511
 essence_bf,bench_latency_cycles,10
 essence_bf,bench_throughput_permille,1000
-essence_bf,cell_area_um2,4268.09
+essence_bf,cell_area_um2,4268.67
 essence_bf,core_area_um2,58466.2
 essence_bf,die_area_um2,59510.4
 essence_bf,excepted_endpoints,8
 essence_bf,exceptions,8
-essence_bf,hold_slack_ns,0.012149
+essence_bf,hold_slack_ns,0.012156
 essence_bf,max_delays_ns,0.709
 essence_bf,period_ns,0.709
-essence_bf,power_mw,127.128
-essence_bf,setup_slack_ns,0.00292
+essence_bf,power_mw,127.127
+essence_bf,setup_slack_ns,0.002926
 essence_bf,synth_cells,21280
 essence_bf,timed_endpoints,25298
-essence_bf,wire_length_um,394165
+essence_bf,wire_length_um,394174
