@@ -347,7 +347,7 @@ Utilization is the area of the placed standard cells, taps included and fill and
 
    U_top = (A_cells x 1.12 + A_taps) / A_free
 
-The floorplan of release 1.2 takes A_cells = 3,487.0 um^2 and A_taps = 94.7 um^2 over A_free = 6,562.2 um^2, which gives 61.0% once the cells have grown by 12%. They grew by 22% instead, through the scan stitching, the clock tree, the port buffers and the repairs, and the final top comes within the target of 66 +-2%. The README's table of targets and results gives its figure, from the floorplan check on the final DEF of commit 938d517. The die grew from the first estimate's because the west column and the band widening had to carry more wire than their logic needs. The outline is frozen, so the floorplan sets the west column (3.294 um) and the band widening (8.046 um) to its figures instead of sizing them from the logic.
+The floorplan of release 1.2 takes A_cells = 3,487.0 um^2 and A_taps = 94.7 um^2 over A_free = 6,562.2 um^2, which gives 61.0% once the cells have grown by 12%. They grew by 22% instead, through the scan stitching, the clock tree, the port buffers and the repairs, and the final top comes within the target of 66 +-2%. The README's table of targets and results gives its figure, from the floorplan check on the final DEF of commit 039bf5f. The die grew from the first estimate's because the west column and the band widening had to carry more wire than their logic needs. The outline is frozen, so the floorplan sets the west column (3.294 um) and the band widening (8.046 um) to its figures instead of sizing them from the logic.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -362,7 +362,7 @@ Power is judged at the typical corner on the workload's activity, where the samp
 Pictures
 ~~~~~~~~
 
-The pictures are drawn from the layouts of release 1.2, the build of commit 938d517, by ``make pictures``. The placed pictures show the cells and macros. The routed ones add the signal and clock wires, on M4 to M7 at the top and on M4 to M6 in the tile.
+The pictures are drawn from the layouts of release 1.2, the build of commit 039bf5f, by ``make pictures``. The placed pictures show the cells and macros. The routed ones add the signal and clock wires, on M4 to M7 at the top and on M4 to M6 in the tile.
 
 .. image:: images/essence_bf_placed.png
    :width: 480

@@ -3,10 +3,11 @@ Release 1.2
 
 Release 1.2 of Essence-BF is the commit that adds this text. Its layouts, the sign-off runs of both
 levels, the equivalence proofs, the hand-off views, the project's own reports and the scan shift
-simulations come from one run of ``make signoff`` on a clean checkout of commit 938d517, with an
-empty build folder and 8 threads. The release commit differs from 938d517 only in the documents
-(runs/release-1.2.rst). Release 1.1 (commit 5d8af81) is the previous release and still builds at its
-commit.
+simulations come from one run of ``make signoff`` on a clean checkout of commit 039bf5f, with an
+empty build folder and 8 threads. The release commit differs from 039bf5f in the documents, the
+integration notes' clock table and the sign-off record, which give that layout's figures, and the
+routed top's picture (runs/release-1.2.rst). Release 1.1 (commit 5d8af81) is the previous release and
+still builds at its commit.
 
 Verdicts
 --------
@@ -27,7 +28,8 @@ Verdicts
      - 127.13 mW (141.0 mW)
      - the project's own items below
 
-``make signoff`` ended with exit 2, because the hand-off's read-back of the top's timing view missed at one port (below); every other step passed. The top's setup is +2.9 ps at SS and its hold +12.1 ps at FF; flat timing of both levels passes in
+``make signoff`` on a clean checkout of commit 61885b8, whose layouts are 039bf5f's, ends with exit 0,
+every step passing, and ``signoff run --release`` passes at both levels. The top's setup is +2.9 ps at SS and its hold +12.2 ps at FF; flat timing of both levels passes in
 every mode and corner. Power is taken at the typical corner on the workload's activity. The top's
 figure counts the eight tiles at 7.51 mW, the six SRAMs at their Liberty power plus 3.5 mW each
 (44.86 mW, an estimate) and the top's own cells at 22.16 mW.
@@ -52,10 +54,10 @@ Changes since release 1.1
      - 22.16 mW
    * - top setup at SS / hold at FF
      - +10.1 / +10.3 ps
-     - +2.9 / +12.1 ps
+     - +2.9 / +12.2 ps
    * - top's placed cells, utilization
      - 29,706, 65.4%
-     - 30,433, 66.5%
+     - 30,438, 66.5%
 
 * The feeder loads its lane samples, frame start and channel index, and the ring input its input
   register, only with a valid channel (commit 93bcb28). Idle beats no longer toggle the lanes, the
@@ -74,6 +76,9 @@ Changes since release 1.1
   share of registers behind a clock gate (2,312 of 3,500 in the tile, 95 of 5,109 at the top).
 * The hand-off's ``contents.txt`` gives the commit, the build and the sha256 of every view, and is
   read back. Pictures of the placed and routed tile are committed beside the top's.
+* The ECO's last round puts a buffer beside each tile output that drives a scan port through buffers
+  only and whose nearest load lies more than 40 um away (five pins), so that the hand-off's timing view of the top reads every port
+  within 3 ps of flat timing; at ``scan_out[1]`` it had read 3.5 ps more setup slack (commit 039bf5f).
 * Band clock gates, hold repair that pads only the misses, and threshold swaps in the tile's ECO
   were tried and not kept (runs/power-recovery.rst).
 
@@ -84,8 +89,6 @@ Open items
   south-west ports, which the detailed router clears (signoff/pending, runs/top-closure.rst).
 * No register is cloned at either level, which the specification asks for registers that drive
   high-fanout nets (signoff/pending, runs/register-cloning.rst).
-* The hand-off's read-back of the top's timing view against flat timing misses at ``scan_out[1]``:
-  the view gives 3.5 ps more setup slack than flat timing, against 3 ps allowed (signoff/pending).
 * The SRAM has a typical view only. Timing, power and drop on its paths are estimates, and the
   top's Liberty views say so.
 

@@ -121,7 +121,7 @@ A step after the tile's routed repair moved each cell off the clock tree and off
 Result at release 1.2
 ---------------------
 
-The release layouts are built from commit 938d517: the tile as in release 1.1, the top with the idle-beat hold, the frozen outline, the ECO's third round and the west column's four clock taps (c902a46). With two taps the feeder's port registers came 37.5 ps before the ports' mean arrival at FF (limit 35.45 ps), and nets that the second ECO round's routing detoured read up to 351 ps of slew against 320 ps. Both levels give SIGNOFF PASS with their goals. By kind, from ``make power-report`` on the release run (mW):
+The release layouts are built from commit 039bf5f: the tile as in release 1.1, the top with the idle-beat hold, the frozen outline, the ECO's third round and the west column's four clock taps (c902a46), and the buffers that the third round puts beside the five tile outputs driving scan ports (runs/release-1.2.rst), which leave the top's own power at 22.156 mW as in the build of 938d517. With two taps the feeder's port registers came 37.5 ps before the ports' mean arrival at FF (limit 35.45 ps), and nets that the second ECO round's routing detoured read up to 351 ps of slew against 320 ps. Both levels give SIGNOFF PASS with their goals. By kind, from ``make power-report`` on the release run (mW):
 
 .. list-table::
    :header-rows: 1

@@ -416,7 +416,7 @@ One row per run that decided something; each has a record beside this table. Sla
      - 162
      - 0
      - 4,268
-   * - release-1.2, make signoff from a clean checkout
+   * - release-1.2, first make signoff from a clean checkout
      - tile
      - 938d517
      - sign-off, PASS (and --release)
@@ -426,7 +426,7 @@ One row per run that decided something; each has a record beside this table. Sla
      - 0
      - 0
      - 3,686
-   * - release-1.2, make signoff from a clean checkout
+   * - release-1.2, first make signoff from a clean checkout
      - top
      - 938d517
      - sign-off, PASS; hand-off read-back misses at scan_out[1]
@@ -446,3 +446,43 @@ One row per run that decided something; each has a record beside this table. Sla
      - 
      - 0
      - 4,172
+   * - ECO's last round buffers the tile outputs that drive scan ports (kept)
+     - top
+     - 984368b with the change (039bf5f)
+     - sign-off without the tile's own run beside it (levels and record fail on that); hand-off timing read-back 16 of 16
+     - +2.9
+     - 0
+     - +12.2
+     - 162
+     - 0
+     - 4,269
+   * - release-1.2, make signoff from a clean checkout
+     - tile
+     - 039bf5f
+     - sign-off, PASS
+     - +17.0
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 3,686
+   * - release-1.2, make signoff from a clean checkout
+     - top
+     - 039bf5f
+     - sign-off, PASS; hand-off notes' clock table 0.1 to 0.5 ps off the new views
+     - +2.9
+     - 0
+     - +12.2
+     - 162
+     - 0
+     - 4,269
+   * - release-1.2, make signoff from a clean checkout
+     - both
+     - 61885b8
+     - sign-off, PASS at both levels (and --release); make signoff exit 0
+     - +17.0 / +2.9
+     - 0
+     - +8.2 / +12.2
+     - 162 (top)
+     - 0
+     - 3,686 / 4,269
