@@ -12,6 +12,17 @@ POWER_RTL = $(POWER_BENCH) $(abspath $(BENCH_RTL))
 POWER_NETLISTS = $(POWER_BENCH) $(abspath $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) $(SCAN_CELLS))
 POWER_ARGS = +test=workload +period_ns=$(BENCH_PERIOD_NS)
 
+# STREAM OF THE WORKLOAD
+# The bench's workload run on the RTL with tests/stream_probe.sv bound into the block, which prints
+# the valid flags at every clock edge. The sign-off's power window is derived from it.
+STREAM_RUN = $(BUILD)/power_window/rtl.log
+
+$(STREAM_RUN): $(BENCH_SOURCES) $(BENCH_INCLUDES) $(BENCH_MODELS) $(BENCH_RTL) tests/stream_probe.sv tests/cases/workload_in.hex
+	@mkdir -p $(@D)
+	-$(POWER_SIM) $(abspath $(BENCH_SOURCES) $(BENCH_MODELS)) $(CURDIR)/tests/stream_probe.sv $(abspath $(BENCH_RTL)) \
+	  $(POWER_ARGS) > $@.part 2>&1
+	mv $@.part $@
+
 power_folder = $(if $(filter workload,$(1)),$(CURDIR),$(abspath $(POWER_DIR)/$(1)))
 
 # Netlists are checked by hand instead of being prerequisites, so that a missing level fails here
