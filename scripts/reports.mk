@@ -24,7 +24,7 @@ tile_final = $(and $(wildcard $(TILE_FINAL_NETLIST)),$(wildcard $(TILE_FINAL_SPE
 top_final = $(and $(wildcard $(TOP_FINAL_NETLIST)),$(wildcard $(TOP_FINAL_SPEF)))
 
 REPORT_TARGETS = latency-report stage-balance flat-timing slvt-share four-state-reset clock-report tile-supply-drop \
-  power-report hold-audit
+  power-report hold-audit power-window
 REPORT_FAULTS = $(addsuffix -fault,$(REPORT_TARGETS))
 
 .PHONY: reports report-faults $(REPORT_TARGETS) $(REPORT_FAULTS)
@@ -139,6 +139,32 @@ tile-supply-drop-fault:
 	  echo "tile-supply-drop-fault: the report passed a bad input"; exit 1; fi
 	test $$(grep -cE '^FAIL  stack\.u_tile_[04]\.VDD ' $(REPORT_FAULT_DIR)/tile_supply_drop.log) -eq 2
 	grep '^FAIL' $(REPORT_FAULT_DIR)/tile_supply_drop.log
+
+# POWER WINDOW
+# Both levels' sign-off configurations must take power over the workload's stream of channels, as
+# the bench's run shows it: from the edge that loads the first valid output to the end of the last.
+POWER_WINDOW = $(PYTHON) scripts/power_window.py --run $(STREAM_RUN)
+
+.PHONY: power-window power-window-fault
+power-window: $(STREAM_RUN)
+	$(POWER_WINDOW) --config bf_tile=signoff/bf_tile.toml --config essence_bf=signoff/essence_bf.toml \
+	  --out $(REPORT_DIR)/power_window.txt
+
+# The window fails once it starts one cycle early, and once it ends one cycle short.
+power-window-fault: $(STREAM_RUN)
+	rm -rf $(REPORT_FAULT_DIR)/power_window && mkdir -p $(REPORT_FAULT_DIR)/power_window
+	awk '/^from_ns = /{printf "from_ns = %.3f\n", $$3 - $(BENCH_PERIOD_NS); next} {print}' signoff/essence_bf.toml \
+	  > $(REPORT_FAULT_DIR)/power_window/early.toml
+	awk '/^to_ns = /{printf "to_ns = %.3f\n", $$3 - $(BENCH_PERIOD_NS); next} {print}' signoff/bf_tile.toml \
+	  > $(REPORT_FAULT_DIR)/power_window/short.toml
+	! cmp -s signoff/essence_bf.toml $(REPORT_FAULT_DIR)/power_window/early.toml
+	! cmp -s signoff/bf_tile.toml $(REPORT_FAULT_DIR)/power_window/short.toml
+	if $(POWER_WINDOW) --config essence_bf=$(REPORT_FAULT_DIR)/power_window/early.toml --config bf_tile=$(REPORT_FAULT_DIR)/power_window/short.toml \
+	  --out $(REPORT_FAULT_DIR)/power_window/fault.txt > $(REPORT_FAULT_DIR)/power_window/fault.log; then \
+	  echo "power-window-fault: the check passed a window outside the stream"; exit 1; fi
+	grep -q '^FAIL power_window\.essence_bf .*leaves the stream' $(REPORT_FAULT_DIR)/power_window/fault.log
+	grep -q '^FAIL power_window\.bf_tile .*not the whole of it' $(REPORT_FAULT_DIR)/power_window/fault.log
+	grep -h '^FAIL' $(REPORT_FAULT_DIR)/power_window/fault.log
 
 # POWER BREAKDOWN
 # Each level's power by kind of cell and by unit, from the instance table that its sign-off run

@@ -6,6 +6,13 @@ synth = "build/bf_tile/synth/bf_tile.v"
 def = "build/bf_tile/final/bf_tile.def"
 gds = "build/bf_tile/final/bf_tile.gds"
 
+# Power is taken over the workload's stream of channels, from the edge that loads the first valid
+# ring output to the end of the last: 1,536 cycles, 99.3% of them with a valid sample. make
+# power-window derives it from the bench's run and checks it.
+[power]
+from_ns = 2243.631
+to_ns = 3332.655
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bf_tile.func.sdc"]

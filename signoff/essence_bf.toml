@@ -8,6 +8,13 @@ synth = "build/essence_bf/synth/essence_bf.v"
 def = "build/essence_bf/final/essence_bf.def"
 gds = "build/essence_bf/final/essence_bf.gds"
 
+# Power is taken over the workload's stream of channels, from the edge that loads the first valid
+# ring output to the end of the last: 1,536 cycles, 99.3% of them with a valid sample. make
+# power-window derives it from the bench's run and checks it.
+[power]
+from_ns = 2243.631
+to_ns = 3332.655
+
 [[mode]]
 name = "func"
 sdc = ["constraints/essence_bf.func.sdc"]
