@@ -12,7 +12,7 @@ TILE_DIR := $(BUILD)/bf_tile
 TOP_DIR := $(BUILD)/essence_bf
 TILE_CORNERS := ss ff tt
 
-export PLATFORM_DIR LIB_DIR THREADS
+export PLATFORM_DIR LIB_DIR THREADS OPENROAD
 
 .PHONY: libs synth-tile synth-top floorplan-tile place-tile cts-tile route-tile eco-tile final-tile views-tile signoff-tile \
   picture-tile picture-routed-tile
@@ -80,7 +80,7 @@ $(TILE_DIR)/cts/bf_tile.def: $(TILE_DIR)/place/bf_tile.def flow/tile/cts.tcl flo
 # ROUTING
 route-tile: $(TILE_DIR)/route/bf_tile.def
 
-$(TILE_DIR)/route/bf_tile.def: $(TILE_DIR)/cts/bf_tile.def flow/tile/route.tcl flow/tile/layers.tcl flow/tile/report.tcl flow/common/corners.tcl tools/layout_hooks.tcl flow/common/design.tcl constraints/bf_tile.flow.sdc constraints/bf_tile.common.sdc
+$(TILE_DIR)/route/bf_tile.def: $(TILE_DIR)/cts/bf_tile.def flow/tile/route.tcl flow/tile/layers.tcl flow/tile/report.tcl flow/common/corners.tcl flow/common/extract.tcl tools/layout_hooks.tcl flow/common/design.tcl constraints/bf_tile.flow.sdc constraints/bf_tile.common.sdc
 	rm -rf $(@D) && mkdir -p $(@D)
 	IN=$(TILE_DIR)/cts/bf_tile.odb OUT=$(@D) $(PNR) -log $(@D)/route.log flow/tile/route.tcl > /dev/null
 	grep -A12 'Final congestion report' $(@D)/route.log | tail -n +2
@@ -90,7 +90,7 @@ $(TILE_DIR)/route/bf_tile.def: $(TILE_DIR)/cts/bf_tile.def flow/tile/route.tcl f
 # Repairs what the routed tile still misses on extracted wires, and routes the change.
 eco-tile: $(TILE_DIR)/eco/bf_tile.def
 
-$(TILE_DIR)/eco/bf_tile.def: $(TILE_DIR)/route/bf_tile.def flow/tile/eco.tcl flow/tile/layers.tcl flow/tile/report.tcl flow/common/corners.tcl tools/layout_hooks.tcl flow/common/design.tcl constraints/bf_tile.flow.sdc constraints/bf_tile.common.sdc
+$(TILE_DIR)/eco/bf_tile.def: $(TILE_DIR)/route/bf_tile.def flow/tile/eco.tcl flow/tile/layers.tcl flow/tile/report.tcl flow/common/corners.tcl flow/common/extract.tcl tools/layout_hooks.tcl flow/common/design.tcl constraints/bf_tile.flow.sdc constraints/bf_tile.common.sdc
 	rm -rf $(@D) && mkdir -p $(@D)
 	IN=$(TILE_DIR)/route/bf_tile.odb SPEF=$(TILE_DIR)/route/bf_tile.spef OUT=$(@D) \
 	  $(PNR) -log $(@D)/eco.log flow/tile/eco.tcl > /dev/null
@@ -104,7 +104,7 @@ GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 final-tile: $(TILE_DIR)/final/bf_tile.gds $(TILE_DIR)/final/bf_tile.v
 
-$(TILE_DIR)/final/bf_tile.def: $(TILE_DIR)/eco/bf_tile.def flow/tile/final.tcl flow/tile/layers.tcl flow/tile/report.tcl flow/common/corners.tcl tools/layout_hooks.tcl flow/common/design.tcl constraints/bf_tile.flow.sdc constraints/bf_tile.common.sdc \
+$(TILE_DIR)/final/bf_tile.def: $(TILE_DIR)/eco/bf_tile.def flow/tile/final.tcl flow/tile/layers.tcl flow/tile/report.tcl flow/common/corners.tcl flow/common/extract.tcl tools/layout_hooks.tcl flow/common/design.tcl constraints/bf_tile.flow.sdc constraints/bf_tile.common.sdc \
     flow/common/register_loads.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
 	IN=$(TILE_DIR)/eco/bf_tile.odb OUT=$(@D) $(PNR) -log $(@D)/final.log flow/tile/final.tcl > /dev/null

@@ -61,7 +61,7 @@ $(TOP_DIR)/scan/essence_bf.def: $(TOP_DIR)/place/essence_bf.def flow/top/scan.tc
 
 # CLOCK TREE
 TOP_CORNER_MACROS = $(TOP_MACROS) TILE_LIB_FF=$(TILE_DIR)/views/bf_tile.ff.lib
-TOP_LATE_COMMON = $(TOP_STAGE_COMMON) flow/common/corners.tcl tools/layout_hooks.tcl flow/top/report.tcl $(TILE_DIR)/views/bf_tile.ff.lib
+TOP_LATE_COMMON = $(TOP_STAGE_COMMON) flow/common/corners.tcl flow/common/extract.tcl tools/layout_hooks.tcl flow/top/report.tcl $(TILE_DIR)/views/bf_tile.ff.lib
 
 cts-top: $(TOP_DIR)/cts/essence_bf.def
 

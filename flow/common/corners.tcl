@@ -21,3 +21,16 @@ foreach corner $corners {
 
 source flow/common/cells.tcl
 source tools/layout_hooks.tcl
+
+# PARASITICS
+# Wires are extracted from the stage's DEF by OpenROAD, as sign-off extracts them. The router's own
+# extractor spreads a wire's capacitance differently along its resistance: it read the top's long
+# clock wires up to 7 ps a stage faster, and hold at the control pipe 12 ps above sign-off.
+proc extract_from_def {def spef {macro_lefs {}}} {
+  set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set ::env(EXTRACT_LEFS) $macro_lefs
+  exec $openroad -exit -no_init -no_splash -threads $::env(THREADS) flow/common/extract.tcl \
+    > [file dirname $spef]/extract.log 2>@1
+}

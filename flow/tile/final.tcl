@@ -29,8 +29,7 @@ write_verilog -remove_cells [list TAPCELL_ASAP7_75t_R {*}$fill_cells] $::env(OUT
 # TIMING
 # The wires are read before the constraints, which take their reference register from the
 # timed tree, and again after their port loads.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(OUT)/bf_tile.spef
+extract_from_def $::env(OUT)/bf_tile.def $::env(OUT)/bf_tile.spef
 read_spef $::env(OUT)/bf_tile.spef
 set ::clock_tree_built 1
 read_sdc constraints/bf_tile.flow.sdc

@@ -37,8 +37,7 @@ write_db $::env(OUT)/bf_tile.odb
 write_def $::env(OUT)/bf_tile.def
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(OUT)/bf_tile.spef
+extract_from_def $::env(OUT)/bf_tile.def $::env(OUT)/bf_tile.spef
 read_spef $::env(OUT)/bf_tile.spef
 set report_dir $::env(OUT)
 source flow/tile/report.tcl

@@ -116,8 +116,7 @@ write_db $::env(OUT)/essence_bf.odb
 write_def $::env(OUT)/essence_bf.def
 
 # TIMING AFTER THE ECO
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(OUT)/essence_bf.spef
+extract_from_def $::env(OUT)/essence_bf.def $::env(OUT)/essence_bf.spef [macro_lef_files]
 read_spef $::env(OUT)/essence_bf.spef
 set report_dir $::env(OUT)
 source flow/top/report.tcl

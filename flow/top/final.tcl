@@ -37,8 +37,7 @@ write_verilog -remove_cells [list $tap_master {*}$fill_cells] $::env(OUT)/essenc
 # TIMING
 # The wires are read before the constraints, which take their reference register from the
 # timed tree, and again after their port loads.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(OUT)/essence_bf.spef
+extract_from_def $::env(OUT)/essence_bf.def $::env(OUT)/essence_bf.spef [macro_lef_files]
 read_spef $::env(OUT)/essence_bf.spef
 set ::clock_tree_built 1
 read_sdc constraints/essence_bf.flow.sdc

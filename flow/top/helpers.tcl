@@ -1,9 +1,14 @@
 # VIEWS
 # The kit's views come from the shared setup; the macros' are read here.
-proc read_macro_lefs {} {
+proc macro_lef_files {} {
   global platform sram_master
-  read_lef $platform/lef/$sram_master.lef
-  read_lef $::env(TILE_LEF)
+  return [list $platform/lef/$sram_master.lef $::env(TILE_LEF)]
+}
+
+proc read_macro_lefs {} {
+  foreach lef [macro_lef_files] {
+    read_lef $lef
+  }
 }
 
 proc read_macro_libraries {} {

@@ -65,16 +65,15 @@ write_db $::env(OUT)/essence_bf.odb
 write_def $::env(OUT)/essence_bf.def
 
 # TIMING ON EXTRACTED WIRES
-# The extractor refuses a layout with shorts. The stage then ends with its database, no parasitics
-# and a summary that says so, so that the flow check reports the stage as failed, not as timed.
+# Where extraction fails, the stage ends with its database, no parasitics and a summary that says
+# so, so that the flow check reports the stage as failed, not as timed.
 set report_dir $::env(OUT)
-if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+if {[catch {extract_from_def $::env(OUT)/essence_bf.def $::env(OUT)/essence_bf.spef [macro_lef_files]} message]} {
   set summary [open $::env(OUT)/summary.rpt w]
   puts $summary "extraction failed: $message"
   puts $summary "no timing on extracted wires"
   close $summary
 } else {
-  write_spef $::env(OUT)/essence_bf.spef
   read_spef $::env(OUT)/essence_bf.spef
   source flow/top/report.tcl
 }
