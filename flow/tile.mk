@@ -12,7 +12,7 @@ TILE_DIR := $(BUILD)/bf_tile
 TOP_DIR := $(BUILD)/essence_bf
 TILE_CORNERS := ss ff tt
 
-export PLATFORM_DIR LIB_DIR THREADS OPENROAD
+export PLATFORM_DIR LIB_DIR THREADS
 
 .PHONY: libs synth-tile synth-top floorplan-tile place-tile cts-tile route-tile eco-tile final-tile views-tile signoff-tile \
   picture-tile picture-routed-tile

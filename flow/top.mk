@@ -10,6 +10,7 @@ TOP_TILE_LIB ?= $(TILE_DIR)/views/bf_tile.ss.lib
 TOP_SDC := constraints/essence_bf.flow.sdc constraints/essence_bf.common.sdc
 TOP_PICTURE := doc/images/essence_bf_placed.png
 OPENROAD ?= openroad
+export OPENROAD
 PYTHON ?= python3
 
 TOP_MACROS = TILE_LEF=$(TOP_TILE_LEF) TILE_LIB=$(TOP_TILE_LIB)
