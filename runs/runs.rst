@@ -606,3 +606,13 @@ One row per run that decided something; each has a record beside this table. Sla
      - 100 (top)
      - 0
      - 3,696 / 3,914
+   * - timing-correlation, release 1.3 re-timed with parasitics extracted from the DEF
+     - both
+     - ef6c27f
+     - final stage on the release 1.3 ECO databases, no layout change; flow figures
+     - +17.3 (output port) / +11.2
+     - 0
+     - +8.0 / +0.1
+     - n/r
+     - n/r
+     - 3,696 / 3,914
