@@ -9,7 +9,7 @@ Method
 * Layouts: the release 1.3 build, a clean ``make signoff`` of 9b54678, and the sign-off's own run folders in it. Nothing in that build was changed.
 * Ends: the 20 worst ends at sign-off of each level in mode ``func``, for hold at FF and for setup at SS, read from the sign-off's end lists (``timing/func/FF`` and ``timing/func/SS``). Mode ``shift`` was compared the same way.
 * Flow figures before the change: the final stage's timing session, repeated on the saved final database with the final SPEF. Both corners are loaded together, each macro with its corner's view, the flow constraints are read as in ``flow/top/final.tcl`` and ``flow/tile/final.tcl``, and ``scan_en`` and ``test_mode`` are held at 0 as the stage report does for its ``func`` rows. The router ran with 4 threads. Reading the ``func`` constraints in place of that gave the same figures on every end.
-* Flow figures after the change: the final stage of commit ef6c27f, run on the release's ECO databases (``eco_3`` of the top, ``eco`` of the tile) in a scratch folder, and the same timing session on its SPEF. The stage wrote the same DEF and netlist as the release build, byte for byte, in 16 s (tile) and 30 s (top).
+* Flow figures after the change: the final stage of commit ef6c27f, started by hand with the variables of its make rule on the release's ECO databases (``eco_3`` of the top, ``eco`` of the tile) in a scratch folder, and the same timing session on its SPEF. The stage wrote the same DEF and netlist as the release build, byte for byte, in 16 s (tile) and 30 s (top). The tile's final stage was also run through ``make`` at commit 1f54a1f, with its ECO stage marked old, and wrote the same SPEF. That commit exports ``OPENROAD`` from ``flow/top.mk``: exported earlier from ``flow/tile.mk``, the variable stayed empty.
 * The re-timing session and the comparison are scratch scripts outside the repository.
 
 Cause
