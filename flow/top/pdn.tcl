@@ -31,6 +31,12 @@ add_pdn_stripe -grid top -layer M1 -width $rail_width_um -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width_um -followpins
 add_pdn_stripe -grid top -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
   -pitch [dict get $m5_strap pitch] -offset $m5_offset
+# The band's widening beside the tiles' east edge is 7 um wide, and the mesh's only M5 pair there stands at its
+# east side, so the widening's cells drew their current up to 5 um along the M1 and M2 rails. One more pair near
+# its west side takes that under 2 um.
+set widening_offset [expr {[micron [expr {$tiles_end - [$core xMin]}]] + $widening_strap_gap_um}]
+add_pdn_stripe -grid top -layer M5 -width [dict get $m5_strap width] -spacing [dict get $m5_strap spacing] \
+  -pitch [dict get $m5_strap pitch] -offset $widening_offset -number_of_straps 1
 add_pdn_stripe -grid top -layer M8 -width [dict get $m8_strap width] -spacing [dict get $m8_strap spacing] \
   -pitch [dict get $m8_strap pitch] -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width [dict get $m9_strap width] -spacing [dict get $m9_strap spacing] \

@@ -46,6 +46,7 @@ set m7_strap {width 0.544 spacing 0.3 pitch 10.8}
 set m8_strap {width 1.6 spacing 1.0 pitch 10.8}   ;# three pairs over the band between the SRAM rows, for its drop
 set m9_strap {width 1.6 spacing 1.0 pitch 21.6}
 set band_edge_strap {width 0.8 spacing 1.0}   ;# one pair along the band's north edge
+set widening_strap_gap_um 1.2                  ;# one more M5 pair this far east of the tiles' east edge
 set sram_m5_offset_um 0.12                     ;# four pairs over every SRAM
 set strip_feed_strap {width 0.024 offset 0.132 pitch 0.288}  ;# three VSS tracks of M4 along the south strip
 set m8_resistance 8.4e-3
