@@ -26,9 +26,12 @@ $(STREAM_RUN): $(BENCH_SOURCES) $(BENCH_INCLUDES) $(BENCH_MODELS) $(BENCH_RTL) t
 power_folder = $(if $(filter workload,$(1)),$(CURDIR),$(abspath $(POWER_DIR)/$(1)))
 
 # Netlists are checked by hand instead of being prerequisites, so that a missing level fails here
-# and never starts its flow. The workload counts over the whole run, as the sign-off takes it. The
-# full-rate run counts from the tenth edge after the first valid beat to the last one.
-power_window = $(if $(filter full_rate,$(1)),--activity-from $$start +power_window_end_ps=$$end)
+# and never starts its flow. The workload counts over the sign-off's own window, its stream of
+# channels. The full-rate run counts from the tenth edge after the first valid beat to the last one.
+POWER_STREAM_PS := $(shell python3 -c "import tomllib; w = tomllib.load(open('signoff/essence_bf.toml', 'rb'))['power']; \
+  print(round(w['from_ns'] * 1000), round(w['to_ns'] * 1000))" 2>/dev/null)
+power_window = $(if $(filter full_rate,$(1)),--activity-from $$start +power_window_end_ps=$$end,\
+  --activity-from $(word 1,$(POWER_STREAM_PS)) +power_window_end_ps=$(word 2,$(POWER_STREAM_PS)))
 
 .PHONY: power-activity
 
@@ -51,6 +54,7 @@ $(POWER_DIR)/%/activity.saif: $(POWER_DIR)/%/rtl.log $(SCAN_CELLS)
 	@for netlist in $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST); do \
 	  if [ ! -f $$netlist ]; then echo "power activity $*: netlist $$netlist is missing"; exit 1; fi; \
 	done
+	@if [ -z "$(POWER_STREAM_PS)" ]; then echo "power activity $*: no [power] window in signoff/essence_bf.toml"; exit 1; fi
 	@span=$$(sed -n 's/^POWER WINDOW .* start_ps \([0-9]*\) end_ps \([0-9]*\)$$/\1 \2/p' $<); \
 	  if [ -z "$$span" ]; then echo "power activity $*: no valid span in $<"; exit 1; fi
 	start=$$(sed -n 's/^POWER WINDOW .* start_ps \([0-9]*\) end_ps.*/\1/p' $<); \
