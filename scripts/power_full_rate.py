@@ -11,7 +11,7 @@ from report_lines import Report  # noqa: E402
 
 TILES = 8
 STIMULI = ("workload", "full_rate")
-TITLES = {"workload": "workload", "full_rate": "full rate"}
+TITLES = {"workload": "workload stream", "full_rate": "full rate"}
 NUMBER = r"[-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?"
 
 
@@ -262,7 +262,7 @@ def main():
     report.note("")
     rows = []
     for name, entry in levels.items():
-        window = "whole run" if name == "workload" else "valid span, pipeline full"
+        window = "sign-off window" if name == "workload" else "valid span, pipeline full"
         rows.append([TITLES[name], window, f"{entry['duration_ns']:.3f}",
                      f"{entry['duration_ns'] / 0.709:.0f}",
                      f"{100 * entry['duties']['smp_valid']:.1f}", f"{100 * entry['duties']['ring_in_valid']:.1f}"])
@@ -308,7 +308,7 @@ def main():
             share = annotated / (annotated + left) if annotated + left else 0.0
             item = f"power.{name}.{level}.annotated"
             (report.ok if left == 0 else report.fail)(item, f"{annotated} of {annotated + left} pins", f"{100 * share:.2f} %")
-        low = {"workload": (0.2, 0.5), "full_rate": (0.999, 1.0)}[name]
+        low = {"workload": (0.95, 1.0), "full_rate": (0.999, 1.0)}[name]
         duty = entry["duties"]["smp_valid"]
         verdict = report.ok if low[0] <= duty <= low[1] else report.fail
         verdict(f"power.{name}.duty", f"{100 * duty:.1f} % of beats valid")
@@ -340,7 +340,7 @@ def main():
     report.note(f"stacked: {worst[0]:.2f} % at {worst[2]}, bound {worst[1]:.2f} %, {over} the {budget_pct:.2f} % budget")
     band_ratio = full["band_total_mw"] / work["band_total_mw"]
     report.note(f"top alone, worst node of each net in the sign-off run; the ring band east of x = "
-                f"{work['band_edge_um']:.1f} um draws {work['band_total_mw']:.2f} mW on the workload and "
+                f"{work['band_edge_um']:.1f} um draws {work['band_total_mw']:.2f} mW on the workload's stream and "
                 f"{full['band_total_mw']:.2f} mW at full rate (ratio {band_ratio:.2f}), SRAMs with the limits' addition")
     report.note("")
     rows = []
@@ -359,7 +359,7 @@ def main():
     report.note(f"top alone: {top_local:.2f} % at full rate by the band's ratio, {top_scaled:.2f} % by the block's, "
                 f"against the top's {top_limit_pct:g} % limit")
     tile_scaled = tile_signoff["ir_drop_pct"] * tile_ratio
-    report.note(f"tile alone: sign-off {tile_signoff['ir_drop_pct']:.2f} % at the workload, {tile_scaled:.2f} % at full rate")
+    report.note(f"tile alone: sign-off {tile_signoff['ir_drop_pct']:.2f} % on the workload's stream, {tile_scaled:.2f} % at full rate")
     report.note("")
     report.ok("drop.full_rate.estimate", f"stacked {worst[0]:.2f} %, top {top_local:.2f} to {top_scaled:.2f} %",
               "scaled by current")
