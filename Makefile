@@ -92,7 +92,15 @@ signoff:
 # PICTURES
 # The layout pictures under doc/images, drawn again from the build's layouts.
 .PHONY: pictures
-pictures: picture-tile picture-routed-tile picture-top picture-routed-top
+pictures: picture-tile picture-routed-tile picture-top picture-routed-top picture-drop
+
+# The top's VSS drop at the cells' pins from its sign-off run, with the tiles and SRAMs outlined. The
+# scale ends at 2%, the top's share of the drop.
+DROP_PICTURE := doc/images/essence_bf_vss_drop.png
+.PHONY: picture-drop
+picture-drop:
+	python3 scripts/drop_map.py --voltage $(TOP_SIGNOFF_RUN)/ir/VSS.voltage.csv --ground --def $(TOP_FINAL_DEF) \
+	  --lef $(TOP_TILE_LEF) --lef $(REPORT_SRAM_LEF) --full-scale-pct 2.0 --out $(DROP_PICTURE)
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
