@@ -356,12 +356,22 @@ The band's logic fills 75.8% of its fence once grown, above the fence density of
 Layers and power
 ~~~~~~~~~~~~~~~~
 
-The tile routes M1 to M6 and the top M1 to M7, so the top crosses a tile only north to south on M7. M8 and M9 carry the top's power mesh, which reaches each tile's M6 straps through M7 straps and the SRAMs' M4 pins through M5 straps. The top's own cells hang on M5 straps every 5.4 um. The M8 straps run east to west at a 10.8 um pitch, so that three pairs cross the band between the SRAM rows, whose north edge had 5 to 6% of drop with one pair. One more pair, 0.8 um wide, runs half a pitch above the mesh's last pair in the band along the band's north edge, over the band alone, since the band's top rows otherwise hang on 7 um of M5 strap. The SRAM grid starts 0.12 um in from each SRAM's west edge, which puts four pairs of M5 straps over every SRAM. The mesh keeps off the south strip, where vias down to M5 would block the tiles' south pins; three one-track M4 straps of VSS run along the strip and join its VSS stubs, which were otherwise fed only between the tiles (runs/top-power.rst). Every via stack from M5 to M8 has four rows of cuts: twenty rows leave an M6 pad 1.6 um high, which breaks the largest M6 width of 0.64 um and blocks the channel's M6 tracks (runs/top-signoff.rst). The M9 straps, 21.6 um apart, are the supply pins.
+The tile routes M1 to M6 and the top M1 to M7, so the top crosses a tile only north to south on M7. M8 and M9 carry the top's power mesh, which reaches each tile's M6 straps through M7 straps and the SRAMs' M4 pins through M5 straps. The top's own cells hang on M5 straps every 5.4 um. One more pair runs 1.2 um east of the tiles' east edge, over the band's widening, whose cells otherwise drew their current up to 5 um along the rails to the mesh's pair at its east side (*Power at full rate*). The M8 straps run east to west at a 10.8 um pitch, so that three pairs cross the band between the SRAM rows, whose north edge had 5 to 6% of drop with one pair. One more pair, 0.8 um wide, runs half a pitch above the mesh's last pair in the band along the band's north edge, over the band alone, since the band's top rows otherwise hang on 7 um of M5 strap. The SRAM grid starts 0.12 um in from each SRAM's west edge, which puts four pairs of M5 straps over every SRAM. The mesh keeps off the south strip, where vias down to M5 would block the tiles' south pins; three one-track M4 straps of VSS run along the strip and join its VSS stubs, which were otherwise fed only between the tiles (runs/top-power.rst). Every via stack from M5 to M8 has four rows of cuts: twenty rows leave an M6 pad 1.6 um high, which breaks the largest M6 width of 0.64 um and blocks the channel's M6 tracks (runs/top-signoff.rst). The M9 straps, 21.6 um apart, are the supply pins.
+
+The tile's cells hang on M1 and M2 rails, M5 pairs every 5.1 um and M6 pairs every 5.4 um, which are its supply pins. The M5 pairs start 1.2 um from the west edge and stop 1.4 um short of the east edge, where the via stacks under a pair would block the router's way to the east M4 pins. At a 5.4 um pitch the last pair stood 3.8 um short, and the port buffers along the east edge then had the tile's worst drop (*Power at full rate*).
 
 Power
 ~~~~~
 
-Power is judged at the typical corner on the workload's activity, where the sample port carries a valid channel in about a third of the cycles. A channel with valid 0 carries no data, so the feeder loads its lane samples, frame start and channel index, and the ring input its input register, only with a valid channel. The lanes, the tiles' multipliers and the column adders then stand still through idle beats. The tracking registers of every beam sit behind clock gates. The band's data registers keep load enables instead of gates: behind a gate and its tree they would be clocked about 40 ps after the band, which already takes the delay line's second stage. The sample registers in the tile and ``read_granted`` at the top are cloned (*Register cloning*). The figures of each power attempt are in *Power recovery*.
+Power is judged at the typical corner on the workload's activity over its stream of channels, which is the specification's throughput of one channel every cycle. The workload run spends most of its 3,412 ns on reset and on loading the tracking registers, so over the whole run a valid channel reaches the sample pins in only 31.9% of the cycles. Both levels' sign-off configurations therefore take the activity from 2,243.631 ns to 3,332.655 ns of the run. The window is derived from the bench's own run of the workload on the RTL, with a probe bound into the block that prints the sample, ring input and ring output valid at every rising clock edge (``tests/stream_probe.sv``):
+
+* valid samples are sampled at edges 3,155 to 4,690 (1,536 beats without a gap), and valid outputs at edges 3,165 to 4,700, 10 cycles later
+* the window starts at edge 3,164, which loads the first valid output, so every stage of the pipeline then holds the stream, and ends at edge 4,700, the end of the last valid output
+* it is 1,536 cycles long, with a valid output on every beat, a valid sample on 1,526 beats (99.3%) and a valid ring input on 1,510 (98.3%)
+
+``make power-window`` derives the window again and fails when a configuration's window leaves the stream or does not cover it, when the two levels differ, when the pipeline does not fill in 10 cycles, or when fewer than 95% of the window's beats carry a valid sample. Its fault case moves the top's start one cycle early and the tile's end one cycle short, and both must fail. The window is never moved to meet a power or drop figure.
+
+A channel with valid 0 carries no data, so the feeder loads its lane samples, frame start and channel index, and the ring input its input register, only with a valid channel. The lanes, the tiles' multipliers and the column adders then stand still through idle beats. The tracking registers of every beam sit behind clock gates. The band's data registers keep load enables instead of gates: behind a gate and its tree they would be clocked about 40 ps after the band, which already takes the delay line's second stage. The sample registers in the tile and ``read_granted`` at the top are cloned (*Register cloning*). The figures of each power attempt are in *Power recovery*, and those at the stream in *Power at full rate*.
 
 Pictures
 ~~~~~~~~
