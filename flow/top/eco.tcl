@@ -38,10 +38,12 @@ buffer_drivers $detoured $slow_driver_buffer [file tail $::env(OUT)]_detour
 repair_design
 # The top keeps a third of its rows free, so the setup repair may spend area to close the last misses.
 # It sizes but adds no buffers: where sizing left a few ends short, its buffering step put 2,000 buffers
-# on the routed top, and rerouting their 7,900 nets cost over 100 ps.
+# on the routed top, and rerouting their 7,900 nets cost over 100 ps. It also changes only a few cells at
+# a time: a step that resized 3,226 cells for 4 ps in the second round rerouted 9,351 nets and left 12
+# nets over the slew limit.
 area_per_period 10
 set_case_analysis 0 $test_controls
-repair_timing_in_place -setup -unplaced -setup_margin 10 -skip_buffering
+repair_timing_in_place -setup -unplaced -setup_margin 10 -skip_buffering -fewest_cells
 # A small repeater with a slow edge on a late path takes the next size up of its kind, which the sizing
 # repair above leaves alone: an INVx2 of the ring_in_valid tree took 41 ps at an 88 ps edge and left the ring
 # input registers 1.3 ps short at sign-off.
