@@ -78,7 +78,7 @@ check-flow-fault:
 # the end if one failed. It stays outside CI.
 .PHONY: signoff signoff-top
 SIGNOFF_STEPS = signoff-tile signoff-top equiv-tile equiv-top handoff reports scan-shift-tile scan-shift-top check-floorplan \
-  power-full-rate
+  power-full-rate equiv-top-fault-sim
 
 signoff-top: $(TOP_DIR)/final/essence_bf.gds $(TOP_DIR)/final/essence_bf.v $(foreach corner,ss ff tt,$(TILE_DIR)/views/bf_tile.$(corner).lib)
 	signoff run signoff/essence_bf.toml --out $(BUILD)/signoff/essence_bf -j $(THREADS)
@@ -107,4 +107,4 @@ picture-drop:
 ci: check-sources signoff-function-tile signoff-function-top equiv-tile equiv-top signoff-early-tile \
     check-flow-tile check-flow-top check-flow-fault signoff-early-top check-floorplan check-floorplan-fault report-faults \
     scan-shift-tile scan-shift-top scan-shift-fault idle-hold idle-hold-fault check-handoff-abstract check-handoff-abstract-fault \
-    check-handoff-contents-fault power-full-rate-fault
+    check-handoff-contents-fault power-full-rate-fault equiv-top-fault-sim
