@@ -8,7 +8,7 @@ bf_tile,excepted_endpoints,0
 bf_tile,exceptions,4
 bf_tile,hold_slack_ns,0.007961
 bf_tile,period_ns,0.709
-bf_tile,power_mw,7.5428
+bf_tile,power_mw,15.7282
 bf_tile,setup_slack_ns,0.018433
 bf_tile,synth_cells,24019
 bf_tile,timed_endpoints,15030
@@ -16,14 +16,14 @@ bf_tile,wire_length_um,106099
 essence_bf,bench_latency_cycles,10
 essence_bf,bench_throughput_permille,1000
 essence_bf,cell_area_um2,3913.87
-essence_bf,core_area_um2,57299.28
-essence_bf,die_area_um2,58330.96
+essence_bf,core_area_um2,57299.3
+essence_bf,die_area_um2,58331
 essence_bf,excepted_endpoints,8
 essence_bf,exceptions,8
 essence_bf,hold_slack_ns,0.000123
 essence_bf,max_delays_ns,0.709
 essence_bf,period_ns,0.709
-essence_bf,power_mw,125.959
+essence_bf,power_mw,204.228
 essence_bf,setup_slack_ns,0.011196
 essence_bf,synth_cells,21368
 essence_bf,timed_endpoints,25326
