@@ -302,7 +302,7 @@ With the tile pitch p and the gap g between tiles:
      - 1.350 um
      - gap between the tiles of a row, no cells, the lane crosses on M4 and M6
    * - w_band
-     - 5.832 um
+     - 5.886 um
      - widening of the band, the whole sites that bring the top's utilization to 66% once the cells have grown (below)
    * - p_sram
      - 18.252 um
@@ -314,7 +314,7 @@ With the tile pitch p and the gap g between tiles:
      - 1.080 um
      - 4 rows. The row along the tiles is kept out, and the row cutter drops strips of two rows or fewer
 
-Tile column c stands at x = 4.320 + 55.296 c um. The die is 285.768 x 204.120 um (58,331.0 um^2, 1.40:1), with a core of 283.716 x 201.960 um (5,254 sites x 748 rows) and the long edges north and south (top floorplan report of the release run). Release 1.2's die was 291.546 x 204.120 um (59,510.4 um^2), whose outline had been frozen with a band widening of 8.046 um.
+Tile column c stands at x = 4.320 + 55.296 c um. The die is 285.822 x 204.120 um (58,342.0 um^2, 1.40:1), with a core of 283.770 x 201.960 um (5,255 sites x 748 rows) and the long edges north and south (top floorplan report of the release run). Release 1.3's die was one site narrower, 285.768 um (58,331.0 um^2): the top's synthesis against the tile views of release 1.4 gives 4.5 um^2 more logic, and the band widens by one more site. Release 1.2's die was 291.546 x 204.120 um (59,510.4 um^2), whose outline had been frozen with a band widening of 8.046 um.
 
 Tiles
 ~~~~~
@@ -336,7 +336,7 @@ The north and south strips are 4 rows each. They carry only the row's reset, ``s
 East band
 ~~~~~~~~~
 
-The six SRAMs (16.72 x 84 um, 269 pins on the west edge on M4, blocking M1 to M4) stand in two rows of three side by side, each with a pin-access gap on its west. The north row is placed R0 and the south row MX, so the read-data pins of both rows face the band between them. The band is about 34 um high between the SRAM rows and widens by 5.832 um over the full height west of the SRAMs. It holds the read capture, the pair register, the upstream addition, the saturation and the output registers. The ring input registers, the even and write registers and the written bits sit at its north end. The ring output runs to pins along the east edge within the band. The ring input comes from pins on the north edge above the band and runs south over the north SRAM row.
+The six SRAMs (16.72 x 84 um, 269 pins on the west edge on M4, blocking M1 to M4) stand in two rows of three side by side, each with a pin-access gap on its west. The north row is placed R0 and the south row MX, so the read-data pins of both rows face the band between them. The band is about 34 um high between the SRAM rows and widens by 5.886 um over the full height west of the SRAMs. It holds the read capture, the pair register, the upstream addition, the saturation and the output registers. The ring input registers, the even and write registers and the written bits sit at its north end. The ring output runs to pins along the east edge within the band. The ring input comes from pins on the north edge above the band and runs south over the north SRAM row.
 
 Top utilization
 ~~~~~~~~~~~~~~~
@@ -345,13 +345,13 @@ Utilization is the area of the placed standard cells, taps included and fill and
 
    U_top = (A_cells x 1.12 + A_taps) / A_free
 
-The floorplan takes A_cells = 3,492.8 um^2 from the scan netlist and A_taps = 94.7 um^2 placed. At 66% they need
+The floorplan takes A_cells = 3,497.3 um^2 from the scan netlist and A_taps = 94.7 um^2 placed. At 66% they need
 
-   A_free = (3,492.8 x 1.12 + 94.7) / 0.66 = 6,070.6 um^2
+   A_free = (3,497.3 x 1.12 + 94.7) / 0.66 = 6,078.3 um^2
 
-The core less the fixed terms of the die gives that area once the band has widened by 5.832 um (108 sites), and the floorplan reports A_free = 6,076.6 um^2, 65.9% once grown. The growth of 12% is the one measured from the scan netlist to the final top when hold is padded only at the ends that miss (the clock tree record, section "Not kept"). The final top comes to 65.9% (README, from the floorplan check on the final DEF of the release run). Release 1.2 reached 66.5% in 6,562.2 um^2 of free area only because its route and tree steps padded about 3,500 hold ends that met hold already (*Area recovery*).
+The core less the fixed terms of the die gives that area once the band has widened by 5.886 um (109 sites), and the floorplan reports A_free = 6,087.5 um^2, 65.9% once grown. The growth of 12% is the one measured from the scan netlist to the final top when hold is padded only at the ends that miss (the clock tree record, section "Not kept"). The final top comes to 65.9% (README, from the floorplan check on the final DEF of the release run). Release 1.2 reached 66.5% in 6,562.2 um^2 of free area only because its route and tree steps padded about 3,500 hold ends that met hold already (*Area recovery*).
 
-The band's logic fills 75.8% of its fence once grown, above the fence density of 0.65 that the placement aims at. The band routed without violations at that fill.
+The band's logic fills 75.6% of its fence once grown, above the fence density of 0.65 that the placement aims at. The band routed without violations at that fill.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
