@@ -11,14 +11,11 @@ define_pdn_grid -name tile -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
 # The M5 pairs stop 1 um short of the east edge, as they start 1.2 um from the west one: the
-# via stacks under a pair at the edge leave the router no room to reach the east M4 pins. At a
-# 5.4 um pitch the last pair stood 3.8 um short, and the port buffers there drew their current
-# along the rails to it, the tile's worst drop; at 5.1 um it stands 1.4 um short.
+# via stacks under a pair at the edge leave the router no room to reach the east M4 pins.
 set die [[ord::get_db_block] getDieArea]
 set die_width [expr {double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-set m5_pitch 5.1
-set strap_pairs [expr {int(floor(($die_width - 1.0 - 1.2 - 0.312) / $m5_pitch)) + 1}]
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 1.2 -number_of_straps $strap_pairs
+set strap_pairs [expr {int(floor(($die_width - 1.0 - 1.2 - 0.312) / 5.4)) + 1}]
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2 -number_of_straps $strap_pairs
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
