@@ -14,9 +14,8 @@ POWER_ARGS = +test=workload +period_ns=$(BENCH_PERIOD_NS)
 
 # STREAM OF THE WORKLOAD
 # The bench's workload run on the RTL with tests/stream_probe.sv bound into the block, which prints
-# the valid flags at every clock edge. The sign-off's power window is derived from it.
-STREAM_RUN = $(BUILD)/power_window/rtl.log
-
+# the valid flags at every clock edge. The sign-off's power window is derived from it
+# (STREAM_RUN, set in scripts/reports.mk).
 $(STREAM_RUN): $(BENCH_SOURCES) $(BENCH_INCLUDES) $(BENCH_MODELS) $(BENCH_RTL) tests/stream_probe.sv tests/cases/workload_in.hex
 	@mkdir -p $(@D)
 	-$(POWER_SIM) $(abspath $(BENCH_SOURCES) $(BENCH_MODELS)) $(CURDIR)/tests/stream_probe.sv $(abspath $(BENCH_RTL)) \
