@@ -143,6 +143,7 @@ tile-supply-drop-fault:
 # POWER WINDOW
 # Both levels' sign-off configurations must take power over the workload's stream of channels, as
 # the bench's run shows it: from the edge that loads the first valid output to the end of the last.
+STREAM_RUN = $(BUILD)/power_window/rtl.log
 POWER_WINDOW = $(PYTHON) scripts/power_window.py --run $(STREAM_RUN)
 
 .PHONY: power-window power-window-fault
