@@ -8,7 +8,7 @@ Figures taken from the views (pins, abstract, insertion delays, clock arrivals, 
 Block
 -----
 
-The block is the hard macro ``essence_bf``, 285.822 x 204.120 um, with the long edges north and south. A block's ring output on its east edge faces the next block's ring input on its north edge, so the ring between blocks turns one corner. The filterbank should stand west of the block, since the sample inputs have the tightest budget after the ring output.
+The block is the hard macro ``essence_bf``, 285.768 x 204.120 um, with the long edges north and south. A block's ring output on its east edge faces the next block's ring input on its north edge, so the ring between blocks turns one corner. The filterbank should stand west of the block, since the sample inputs have the tightest budget after the ring output.
 
 Pins
 ~~~~
@@ -29,7 +29,7 @@ Every signal pin is a small rectangle that touches the block's edge. The span is
    * - ``ring_in_i``, ``ring_in_q``, ``ring_in_channel``, ``ring_in_valid``
      - north
      - M5, M7
-     - 232.044 to 284.268
+     - 231.996 to 284.220
    * - ``ring_out_i``, ``ring_out_q``, ``ring_out_channel``, ``ring_out_valid``
      - east
      - M4, M6
@@ -58,7 +58,7 @@ Abstract
    * - item
      - value
    * - outline (um)
-     - 285.822 x 204.120
+     - 285.768 x 204.120
    * - obstructed layers
      - M1, M2, M3, M4, M5, M6, M7, M8, M9
 
@@ -150,26 +150,26 @@ The timing views give the insertion delay of ``clk`` as its clock-tree arcs (ear
      - reference arrival, early (ps)
      - reference arrival, late (ps)
    * - SS
-     - 294.9
-     - 356.5
-     - 331.1
-     - 343.4
-     - 319.8
-     - 367.0
+     - 291.9
+     - 352.0
+     - 340.7
+     - 352.7
+     - 316.1
+     - 362.7
    * - TT
-     - 235.5
-     - 285.7
-     - 248.8
-     - 257.1
-     - 255.0
-     - 290.9
+     - 234.8
+     - 281.6
+     - 253.9
+     - 262.1
+     - 250.5
+     - 286.5
    * - FF
-     - 195.8
-     - 248.6
-     - 205.3
-     - 211.5
-     - 221.7
-     - 252.2
+     - 195.4
+     - 245.4
+     - 207.8
+     - 214.0
+     - 217.2
+     - 247.3
 
 The tiles' own trees hang below the top's tree, and the views count them in.
 

@@ -302,7 +302,7 @@ With the tile pitch p and the gap g between tiles:
      - 1.350 um
      - gap between the tiles of a row, no cells, the lane crosses on M4 and M6
    * - w_band
-     - 5.886 um
+     - 5.832 um
      - widening of the band, the whole sites that bring the top's utilization to 66% once the cells have grown (below)
    * - p_sram
      - 18.252 um
@@ -314,7 +314,7 @@ With the tile pitch p and the gap g between tiles:
      - 1.080 um
      - 4 rows. The row along the tiles is kept out, and the row cutter drops strips of two rows or fewer
 
-Tile column c stands at x = 4.320 + 55.296 c um. The die is 285.822 x 204.120 um (58,342.0 um^2, 1.40:1), with a core of 283.770 x 201.960 um (5,255 sites x 748 rows) and the long edges north and south (top floorplan report of the release run). Release 1.3's die was one site narrower, 285.768 um (58,331.0 um^2): the top's synthesis against the tile views of release 1.4 gives 4.5 um^2 more logic, and the band widens by one more site. Release 1.2's die was 291.546 x 204.120 um (59,510.4 um^2), whose outline had been frozen with a band widening of 8.046 um.
+Tile column c stands at x = 4.320 + 55.296 c um. The die is 285.768 x 204.120 um (58,331.0 um^2, 1.40:1), with a core of 283.716 x 201.960 um (5,254 sites x 748 rows) and the long edges north and south (top floorplan report of the release run). Release 1.2's die was 291.546 x 204.120 um (59,510.4 um^2), whose outline had been frozen with a band widening of 8.046 um.
 
 Tiles
 ~~~~~
@@ -336,7 +336,7 @@ The north and south strips are 4 rows each. They carry only the row's reset, ``s
 East band
 ~~~~~~~~~
 
-The six SRAMs (16.72 x 84 um, 269 pins on the west edge on M4, blocking M1 to M4) stand in two rows of three side by side, each with a pin-access gap on its west. The north row is placed R0 and the south row MX, so the read-data pins of both rows face the band between them. The band is about 34 um high between the SRAM rows and widens by 5.886 um over the full height west of the SRAMs. It holds the read capture, the pair register, the upstream addition, the saturation and the output registers. The ring input registers, the even and write registers and the written bits sit at its north end. The ring output runs to pins along the east edge within the band. The ring input comes from pins on the north edge above the band and runs south over the north SRAM row.
+The six SRAMs (16.72 x 84 um, 269 pins on the west edge on M4, blocking M1 to M4) stand in two rows of three side by side, each with a pin-access gap on its west. The north row is placed R0 and the south row MX, so the read-data pins of both rows face the band between them. The band is about 34 um high between the SRAM rows and widens by 5.832 um over the full height west of the SRAMs. It holds the read capture, the pair register, the upstream addition, the saturation and the output registers. The ring input registers, the even and write registers and the written bits sit at its north end. The ring output runs to pins along the east edge within the band. The ring input comes from pins on the north edge above the band and runs south over the north SRAM row.
 
 Top utilization
 ~~~~~~~~~~~~~~~
@@ -345,20 +345,20 @@ Utilization is the area of the placed standard cells, taps included and fill and
 
    U_top = (A_cells x 1.12 + A_taps) / A_free
 
-The floorplan takes A_cells = 3,497.3 um^2 from the scan netlist and A_taps = 94.7 um^2 placed. At 66% they need
+The floorplan takes A_cells = 3,492.8 um^2 from the scan netlist and A_taps = 94.7 um^2 placed. At 66% they need
 
-   A_free = (3,497.3 x 1.12 + 94.7) / 0.66 = 6,078.3 um^2
+   A_free = (3,492.8 x 1.12 + 94.7) / 0.66 = 6,070.6 um^2
 
-The core less the fixed terms of the die gives that area once the band has widened by 5.886 um (109 sites), and the floorplan reports A_free = 6,087.5 um^2, 65.9% once grown. The growth of 12% is the one measured from the scan netlist to the final top when hold is padded only at the ends that miss (the clock tree record, section "Not kept"). The final top comes to 65.9% (README, from the floorplan check on the final DEF of the release run). Release 1.2 reached 66.5% in 6,562.2 um^2 of free area only because its route and tree steps padded about 3,500 hold ends that met hold already (*Area recovery*).
+The core less the fixed terms of the die gives that area once the band has widened by 5.832 um (108 sites), and the floorplan reports A_free = 6,076.6 um^2, 65.9% once grown. The growth of 12% is the one measured from the scan netlist to the final top when hold is padded only at the ends that miss (the clock tree record, section "Not kept"). The final top comes to 65.9% (README, from the floorplan check on the final DEF of the release run). Release 1.2 reached 66.5% in 6,562.2 um^2 of free area only because its route and tree steps padded about 3,500 hold ends that met hold already (*Area recovery*).
 
-The band's logic fills 75.6% of its fence once grown, above the fence density of 0.65 that the placement aims at. The band routed without violations at that fill.
+The band's logic fills 75.8% of its fence once grown, above the fence density of 0.65 that the placement aims at. The band routed without violations at that fill.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
 
 The tile routes M1 to M6 and the top M1 to M7, so the top crosses a tile only north to south on M7. M8 and M9 carry the top's power mesh, which reaches each tile's M6 straps through M7 straps and the SRAMs' M4 pins through M5 straps. The top's own cells hang on M5 straps every 5.4 um. One more pair runs 1.2 um east of the tiles' east edge, over the band's widening, whose cells otherwise drew their current up to 5 um along the rails to the mesh's pair at its east side (*Power at full rate*). The M8 straps run east to west at a 10.8 um pitch, so that three pairs cross the band between the SRAM rows, whose north edge had 5 to 6% of drop with one pair. One more pair, 0.8 um wide, runs half a pitch above the mesh's last pair in the band along the band's north edge, over the band alone, since the band's top rows otherwise hang on 7 um of M5 strap. The SRAM grid starts 0.12 um in from each SRAM's west edge, which puts four pairs of M5 straps over every SRAM. The mesh keeps off the south strip, where vias down to M5 would block the tiles' south pins; three one-track M4 straps of VSS run along the strip and join its VSS stubs, which were otherwise fed only between the tiles (runs/top-power.rst). Every via stack from M5 to M8 has four rows of cuts: twenty rows leave an M6 pad 1.6 um high, which breaks the largest M6 width of 0.64 um and blocks the channel's M6 tracks (runs/top-signoff.rst). The M9 straps, 21.6 um apart, are the supply pins.
 
-The tile's cells hang on M1 and M2 rails, M5 pairs every 5.1 um and M6 pairs every 5.4 um, which are its supply pins. The M5 pairs start 1.2 um from the west edge and stop 1.4 um short of the east edge, where the via stacks under a pair would block the router's way to the east M4 pins. At a 5.4 um pitch the last pair stood 3.8 um short, and the port buffers along the east edge then had the tile's worst drop (*Power at full rate*).
+The tile's cells hang on M1 and M2 rails, M5 pairs every 5.4 um and M6 pairs every 5.4 um, which are its supply pins. The M5 pairs start 1.2 um from the west edge and stop at least 1 um short of the east edge, where the via stacks under a pair would block the router's way to the east M4 pins, so the last pair stands 3.8 um short. The port buffers along the east edge then have the tile's worst drop, 0.66% at full rate against its 1.0%. A 5.1 um pitch, which brings the last pair 1.4 um from the edge, took the drop to 0.5% but moved the tile's clock tree and outputs enough to cost the top 8 ps of setup and the tiles' clock offset its margin, so it was not kept (*Power at full rate*).
 
 Power
 ~~~~~
