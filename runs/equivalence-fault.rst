@@ -61,6 +61,14 @@ Neither reset set-up proves the good netlist within the few minutes that the pro
 neither decided the fault within 600 s. CI runs only the proof of the good netlist, in 19 to 24 s,
 and the job is unchanged.
 
+A simulation stands in for the fault case (``make equiv-top-fault-sim``). The bench's ``resets_core``
+run with seed 2 passes on release 1.3's final netlists but for the scan outputs, which the RTL ties
+low, and on the netlist with ``_27370_`` turned into an OR it reports a ready raised during the core
+reset ("a ready is 1 after axi_clk edge 3481"). Of the bench's other runs, ``resets_axi``,
+``axi_errors``, ``tracking``, ``workload`` and ``apply_hold`` pass on the faulty netlist, and
+``resets_both`` with seed 2 fails it too. The stand-in shows that the fault is real and reachable;
+it proves nothing about other gates.
+
 Not tried
 ---------
 
