@@ -616,3 +616,53 @@ One row per run that decided something; each has a record beside this table. Sla
      - n/r
      - n/r
      - 3,696 / 3,914
+   * - power-full-rate, release 1.3 with the power window of the stream
+     - both
+     - 289a6e8
+     - sign-off power and drop only; tile 15.89 mW, 0.66%; top 205.57 mW, VDD 2.25%, VSS 2.46% (fail)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 3,696 / 3,914
+   * - power-full-rate, first candidate build (widening's M5 pair, extraction as sign-off's)
+     - both
+     - e3d4e26
+     - sign-off; top fails electrical (one net 41 ps over the slew limit after the second ECO round) and the record
+     - +18.4 / +4.2
+     - 0
+     - +8.0 / +8.4
+     - 131 (top)
+     - 0
+     - 3,696 / 3,907
+   * - power-full-rate, few-cells ECO on the first candidate's routed top
+     - top
+     - c0b06ad
+     - ECO rounds and final stage by hand; flow figures, no slew or load miss
+     - +10.3
+     - 0
+     - +8.2
+     - 131
+     - n/r
+     - n/r
+   * - power-full-rate, second candidate build (tile M5 pitch 5.1 um, not kept)
+     - both
+     - c0b06ad
+     - sign-off; fails only the record (and levels); clock report: four tiles 20.1 to 21.5 ps ahead of the top (limit 20)
+     - +17.8 / +2.3
+     - 0
+     - +8.1 / +8.6
+     - 76 (top)
+     - 0
+     - 3,674 / 3,888
+   * - release-1.4, make signoff from a clean checkout
+     - both
+     - 7d0e9df
+     - sign-off, PASS at both levels; make signoff exit 0 after 89 minutes
+     - +18.4 / +9.3
+     - 0
+     - +8.0 / +8.2
+     - 131 (top)
+     - 0
+     - 3,696 / 3,890

@@ -644,3 +644,26 @@ Not checked
 * The TT corner, setup at FF and hold at SS were not tabled. Over the 20 worst ends at sign-off, setup at FF agrees within 1.7 ps at the top and hold at SS within 0.2 ps at both levels. Setup at FF at the tile differs by 12.9 ps on its output ports, as above.
 * The flat timing, stage balance and hold audit reports read the final SPEFs and were not run again.
 * The runs took 4 threads: the timing sessions about 5 s each, the changed final stage 16 s (tile) and 30 s (top), and OpenROAD's extraction 11 s of that at the tile.
+
+On the release 1.4 layouts
+--------------------------
+
+The release build (clean ``make signoff`` of 7d0e9df) ran the changed stages throughout. Its final
+stages read the same worst figures as the sign-off within 1.0 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - flow, final stage (setup SS / hold FF)
+     - sign-off (setup SS / hold FF)
+   * - ``bf_tile``
+     - +17.3 ps (``scan_out[1]``, a port the flow times strictly, see above) / +8.0 ps
+     - +18.4 / +8.0 ps
+   * - ``essence_bf``
+     - +10.3 / +8.2 ps
+     - +9.3 / +8.2 ps
+
+The top's hold at FF from ``u_feeder.channel_index`` to ``u_control_pipe.channel_rank`` is now
++8.4 ps at sign-off, where release 1.3 had +0.1 ps: the ECO padded it to its 8 ps margin on
+figures that the sign-off shares. The per-end comparison above was not repeated on these layouts.
