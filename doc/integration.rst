@@ -3,7 +3,7 @@ Essence-BF integration notes
 
 The station chip carries four Essence-BF blocks chained along the on-die segment of the beamforming ring. Each block takes the filterbank's channels for its eight antennas, adds its beams to the partial beams arriving on its ring input and passes them on. These notes give what the chip around the block must provide and what the hand-off holds. Port and register behaviour is specified in *Essence-BF interface*, and the block's structure and budgets in *Essence-BF plan*.
 
-Figures taken from the views (pins, abstract, insertion delays, clock arrivals, constraints) come from the hand-off that ``make handoff`` builds from the final layouts of this build, and ``make check-handoff`` compares every one of them with the views. Its reports stand in the hand-off's ``reports`` folder. Release 1.3 ships the hand-off built by its release run (*Essence-BF release 1.3*).
+Figures taken from the views (pins, abstract, insertion delays, clock arrivals, constraints) come from the hand-off that ``make handoff`` builds from the final layouts of this build, and ``make check-handoff`` compares every one of them with the views. Its reports stand in the hand-off's ``reports`` folder. Release 1.4 ships the hand-off built by its release run (*Essence-BF release 1.4*).
 
 Block
 -----
@@ -87,47 +87,59 @@ The supply pins are straps on M9 that run the height of the block, from y = 1.07
 
 Straps of one net stand 21.6 um apart, and each ``VSS`` strap stands 2.6 um west of a ``VDD`` strap. The chip connects them from above, through V9 to its pad layer, over the whole height of each strap. M9 is fully obstructed, so no chip strap on M9 can cross the block.
 
-The static drop inside the block, from its M9 straps to the cells, is budgeted at 3% of the supply, 1.0% in each tile and 2.0% in the top (*Essence-BF plan*, section Budgets). The chip's own drop up to the straps must come on top of that. Sign-off measures the block's share with every strap held at the supply, and each SRAM taken at 3.5 mW. The SRAM power is an estimate (see SRAM model). The sign-off puts the top's worst drop at 1.71% on VDD and 1.98% on VSS, at a clock buffer in the band's widening beside the north SRAMs (the README, section Targets and results). Release 1.2's wider band had 1.12% and 1.31%.
+The static drop inside the block, from its M9 straps to the cells, is budgeted at 3% of the supply, 1.0% in each tile and 2.0% in the top (*Essence-BF plan*, section Budgets). The chip's own drop up to the straps must come on top of that. Sign-off measures the block's share with every strap held at the supply, at the power of the workload's stream below, with each SRAM taken at its Liberty power plus 3.5 mW. The SRAM power is an estimate (see SRAM model).
 
-The block draws 125.96 mW at the typical corner on the specification's workload (4,811 cycles at 709 ps, a valid channel in about a third of them), from the sign-off run of release 1.3: eight tiles at 7.54 mW each from the tile's own run, six SRAMs at 7.47 mW each, and the top's own cells at 20.78 mW. The SRAMs' share is their Liberty power at the typical corner (about 3.97 mW each at the workload) plus the 3.5 mW that the specification adds to each, and is an estimate (see SRAM model). Idle beats cost little: the feeder and the ring input hold their data through them, so a stream with more idle beats draws less.
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - top's worst drop
+     - where
+     - tile's own drop
+     - stacked at a tile's pins
+   * - ``VDD``
+     - 1.56% (10.9 mV)
+     - the band's south rows above the south SRAMs
+     - 0.66%
+     - 1.06% (``u_tile_1``)
+   * - ``VSS``
+     - 1.45% (10.1 mV)
+     - the mid channel at the east end of column 3
+     - 0.66%
+     - 1.00% (``u_tile_5`` and ``u_tile_6``)
+
+These figures come from the sign-off runs of release 1.4 (the README, section Targets and results).
 
 Power at full rate
 ~~~~~~~~~~~~~~~~~~
 
-The figure above holds only for the workload's traffic. Most of its cycles go to reset and to loading the tracking registers, so a valid channel reaches the sample pins in 31.9% of them. The specification asks for one channel every cycle, and at that rate the idle-beat hold saves nothing. We therefore estimated the block with a valid channel on every beat.
+The specification allows a channel on every cycle, and the filterbank may deliver one, so the block is judged at that rate. Sign-off takes its activity over the workload's stream of channels: 1,536 cycles from the edge that loads the first valid ring output to the end of the last, in which a valid sample arrives on 99.3% of the beats (*Essence-BF plan*, section Power). Over that stream the block draws 205.46 mW at the typical corner (about 294 mA from 0.70 V): eight tiles at 15.89 mW each from the tile's own run, six SRAMs at 45.43 mW in all, and the top's own cells at 32.94 mW. A chip power budget should take this figure. Over the whole workload run a valid channel reaches the sample pins in only 31.9% of the cycles, and a figure taken so holds only for a stream with as many idle beats. The feeder and the ring input hold their data through idle beats, so a stream with more of them draws less.
 
-The full-rate stimulus keeps the register values and payload statistics of the workload (the same draws of samples and upstream partial beams, frames of 512 channels, the ring input 16 cycles ahead) and puts a valid channel on every sample and ring beat. The bench passes on it. Both levels' final netlists were simulated together, and their activity was read into the power analysis at TT with the sign-off's parasitics. Each level was analysed on its own netlist, the top with each tile at the tile level's figure and each SRAM at its Liberty power plus the specification's 3.5 mW, as the sign-off counts them. The full-rate figure is taken over 1,573 cycles in which the pipeline is full and every beat is valid. On the workload the same analysis gives 125.38 mW against the sign-off's 125.96 mW (tile 7.55 against 7.54 mW, the top with its SRAMs 1.4% low), so the method agrees with the sign-off analysis.
+The project's own estimate puts a valid channel on every sample and ring beat (the full-rate stimulus keeps the register values and payload statistics of the workload, frames of 512 channels, and the ring input 16 cycles ahead). Both levels' final netlists are simulated together, and their activity is read into the power analysis at TT with the sign-off's parasitics, each SRAM counted as the sign-off counts it. Over the stream the same analysis gives 203.62 mW against the sign-off's 205.46 mW (the tiles equal, the top's own cells with the SRAMs 3.3% low), so the method agrees with the sign-off. With every beat valid the block draws 204.15 mW, 0.3% more than the same analysis over the stream, since the stream already carries a valid sample on 99.3% of its beats. The drop grows by as little: stacked at the tiles' pins it stays at 1.06%.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - workload, sign-off (mW)
-     - full rate (mW)
-   * - valid sample beats
-     - 31.9% of the run
-     - 100% of 1,573 cycles
+     - sign-off, over the stream (mW)
+     - estimate, every beat valid (mW)
    * - one tile
-     - 7.54
+     - 15.89
      - 15.95
    * - eight tiles
-     - 60.34
-     - 127.56
+     - 127.09
+     - 127.58
    * - top's own cells
-     - 20.78
-     - 32.01
+     - 32.94
+     - 31.93
    * - six SRAMs (estimate)
-     - 44.84
+     - 45.43
      - 44.65
    * - block
-     - 125.96
-     - 204.22
+     - 205.46
+     - 204.15
 
-A chip power budget should take the full-rate figure, 204 mW at TT (about 292 mA from 0.70 V), because the specification allows a channel every cycle and the filterbank may deliver one. The workload's 125.96 mW holds only for a stream with as many idle beats. The tiles grow 2.1 times and the top's own cells 1.6 times. The SRAM share does not follow the traffic, since the SRAMs' Liberty power is nearly all clock and the 3.5 mW is fixed. Only the typical corner was analysed.
-
-The static drop grows with the current. Scaled from the sign-off drop results by the current of each level at full rate, the stacked drop at the tiles' pins rises from 0.70% to about 1.39% (1.48% if every part grew like the tiles), within the 3% budget. Each share of it does not hold at full rate, though. The tile's own drop rises from 0.52% to about 1.09% of its 1.0%. The worst drop of the top in the sign-off run, 1.98% on ``VSS``, lies at the ring band's widening beside the north SRAMs, where the band draws 1.11 times as much at full rate. Scaled by the band's current it becomes about 2.20%, and by the current of the whole block 3.23%, against the top's 2.0% share. These are estimates by scaling; neither grid was analysed at full-rate power. The chip's supply must carry the full-rate current, and the block's drop should be analysed at that power before its shares are relied on.
-
-These figures come from the final layouts and sign-off runs of the release 1.3 build of commit 56a7dba, whose layouts are those of the release commit, by ``make power-full-rate``, which writes ``build/reports/power_full_rate.txt``.
+These figures come from the final layouts and sign-off runs of the release 1.4 build of commit 7d0e9df, by ``make power-full-rate``, which writes ``build/reports/power_full_rate.txt``. Only the typical corner was analysed.
 
 Clocks
 ------

@@ -376,7 +376,7 @@ A channel with valid 0 carries no data, so the feeder loads its lane samples, fr
 Pictures
 ~~~~~~~~
 
-The pictures are drawn from the layouts of release 1.3, the release build of commit 56a7dba (the same layouts as 9b54678), by the scripts of ``make pictures``. The placed pictures show the cells and macros. The routed ones add the signal and clock wires, on M4 to M7 at the top and on M4 to M6 in the tile.
+The pictures are drawn from the layouts and sign-off runs of release 1.4, the release build of commit 7d0e9df, by the scripts of ``make pictures``. The placed pictures show the cells and macros. The routed ones add the signal and clock wires, on M4 to M7 at the top and on M4 to M6 in the tile.
 
 .. image:: images/essence_bf_placed.png
    :width: 480
@@ -393,6 +393,11 @@ The top after placement (``make picture-top``) and after the final stage (``make
    :width: 240
 
 The tile after placement (``make picture-tile``) and after the final stage (``make picture-routed-tile``), north up, with the product pins along the north edge.
+
+.. image:: images/essence_bf_vss_drop.png
+   :width: 480
+
+The top's VSS drop at the cells' pins in its sign-off run, over the workload's stream, from no drop (blue) to 2% of the supply (red), with the tiles and SRAMs outlined (``make picture-drop``).
 
 Clocking
 --------

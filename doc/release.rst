@@ -1,3 +1,92 @@
+Release 1.4
+===========
+
+Release 1.4 of Essence-BF takes power and static drop over the workload's stream of channels, the
+specification's throughput of one channel every cycle, and closes both supply grids at that power.
+Its layouts, the sign-off runs of both levels, the equivalence proofs, the hand-off views, the
+project's own reports and the scan shift simulations come from one run of ``make signoff`` on a
+clean checkout of commit 7d0e9df, with an empty build folder and 8 threads (runs/release-1.4.rst),
+which ended with exit 0. ``signoff run --release`` passes at both levels. The commits after it
+change only documents, pictures, the pending list and the run records. Release 1.3 (commit
+962373f) is the previous release.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off verdict
+     - power over the stream (ceiling)
+     - static drop (limit)
+   * - ``bf_tile``
+     - SIGNOFF PASS
+     - 15.89 mW (16.5 mW)
+     - 0.66% (1.0%)
+   * - ``essence_bf``
+     - SIGNOFF PASS
+     - 205.46 mW (210.0 mW)
+     - VDD 1.56%, VSS 1.45% (2.0%)
+
+The top's setup is +9.3 ps at SS and its hold +8.2 ps at FF, and the flow's own timing agrees with
+both. The stacked drop at the tiles' pins is 1.06% at worst of 3%. Flat timing of both levels
+passes in every mode and corner.
+
+Changes since release 1.3
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - power window
+     - whole run, 31.9% valid samples
+     - the stream, 1,536 cycles, 99.3% valid samples
+   * - tile power, drop
+     - 7.54 mW, 0.52% (15.89 mW, 0.66% over the stream)
+     - 15.89 mW, 0.66%
+   * - top power, drop
+     - 125.96 mW, VDD 1.71%, VSS 1.98% (205.57 mW, 2.25%, 2.46% over the stream)
+     - 205.46 mW, VDD 1.56%, VSS 1.45%
+   * - top setup / hold at sign-off, as the flow read them
+     - +11.2 / +0.1 ps, flow +10.0 / +9.1 ps
+     - +9.3 / +8.2 ps, flow +10.3 / +8.2 ps
+   * - top cells, hold buffers, cell area
+     - 26,219, 815, 3,913.9 um^2
+     - 26,041, 767, 3,890.1 um^2
+   * - top's global route overflow
+     - 100 tracks in 79 places
+     - 131 tracks in 91 places
+
+* Both sign-off configurations take the power run's activity from 2,243.631 to 3,332.655 ns, the
+  workload's stream from the edge that loads the first valid ring output to the end of the last.
+  ``make power-window`` derives the window from the bench's own run with a probe bound into the
+  block, and fails when a configuration's window leaves the stream (*Essence-BF plan*, section Power).
+* One more M5 supply pair runs over the band's widening, 1.2 um east of the tiles, whose cells drew
+  their current up to 5 um along the rails. The tile keeps its grid: it meets its 1.0% at 0.66%
+  (runs/power-full-rate.rst).
+* The route, ECO and final stages extract parasitics with OpenROAD from the stage's DEF, as the
+  sign-off does. Re-timed so, release 1.3's FF hold and SS setup on each level's 20 worst ends agree
+  with the sign-off's within 1.6 ps (13.8 ps before at the top), and the release's worst setup and
+  hold within 1.0 ps, so the ECO's 8 ps hold margin holds at sign-off (runs/timing-correlation.rst).
+* The top's ECO repairs setup a few cells at a time, since a step that resized 3,226 cells rerouted
+  9,351 nets and left a slew miss.
+* ``make equiv-top-fault-sim`` stands in for the top's undecided equivalence fault case.
+* The integration notes give power and drop over the stream, with the estimate for a valid channel
+  on every beat beside them.
+
+Open items
+----------
+
+* Global routing of the top ends with 131 tracks of overflow in 91 places, in the mid channel by
+  column 3 and at the south-west ports, which the detailed router clears.
+* The top's equivalence fault case is not decided by the checker (exit 2), a tool limit; the
+  simulation stands in.
+* The SRAM's timing and power rest on its typical-only view, so those figures are estimates.
+
 Release 1.3
 ===========
 
