@@ -27,18 +27,18 @@ We first ran the sign-off's power and drop checks on the release 1.3 layouts (th
      - 2.46% (17.2 mV)
      - band's widening beside the north SRAMs, ``clkbuf_0_clknet_clk_band_7`` at (224.9, 179.8) um
 
-The top fails its 2.0% share on both nets. The tile stays within its 1.0%: the scaled estimate of release 1.3 (1.09%) took the tile's worst node to grow with the tile's whole current, but that node sits among the port buffers, whose current grows less.
+The top fails its 2.0% share on both nets. The tile stays within its 1.0%. The scaled estimate of release 1.3 (1.09%) grew the tile's worst drop with its whole current, 2.1 times; over the stream the worst node grew from 3.58 to 4.62 mV, 1.3 times.
 
 Where the drop builds
 ---------------------
 
 The top is fed over its 13 M9 straps of each net, which run the full height of the die 21.6 um apart. From there the current goes down through M8 straps every 10.8 um and four-row via stacks to M5 straps every 5.4 um, and through stacks of one or two cuts a level to the M1 and M2 rails. We binned ``ir/VSS.voltage.csv`` and ``ir/VDD.voltage.csv`` in 10 um squares and read ``ir/VSS.current.csv`` by layer:
 
-* Every one of the top's ten worst squares on VSS, and seven of ten on VDD, lie in the band's widening, the strip from the tiles' east edge (x = 224.154 um) to the SRAMs (x = 231.498 um), from y = 110 to 190 um. The band proper between the SRAM rows comes next, at 10 to 11.5 mV, and the mid channel at 10 to 10.8 mV.
+* Eight of the top's ten worst squares on VSS, and seven of ten on VDD, lie in the band's widening, the strip from the tiles' east edge (x = 224.154 um) to the SRAMs (x = 231.498 um), from y = 100 to 190 um. The band proper between the SRAM rows comes next, at 10 to 11.5 mV, and the mid channel at 10 to 10.8 mV.
 * The widening has one M5 pair, at x = 229.3 um, on its east side. Its west cells, the band's clock buffers among them, draw their current up to 5 um along rails 18 nm wide (about 70 ohm/um on M1 and 46 ohm/um on M2).
 * The largest rail currents of the whole top are there: 35 uA in an M1 rail segment, 55 uA in an M2 segment and 108 uA in an M2 to M5 via stack. The M5, M8 and M9 straps and their stacks carry more current, but their resistance is small, and the map shows no drop building up along them.
 
-In the tile the drop builds along the east edge, where the last M5 pair stood 3.8 um short of the edge, so that the port buffers and the ``lane_out`` registers there drew their current along the rails. The rest of the tile lies at 2.5 to 3.7 mV, at clock leaf buffers.
+In the tile the drop builds along the east edge, where the last M5 pair stands 3.8 um short of the edge, so that the port buffers and the ``lane_out`` registers there draw their current along the rails. The rest of the tile lies at 2.5 to 3.7 mV, at clock leaf buffers.
 
 .. image:: ../doc/images/essence_bf_vss_drop_1.3.png
    :width: 480
@@ -48,7 +48,7 @@ VSS drop of release 1.3 at the stream (``make picture-drop`` on that run), the s
 Changes
 -------
 
-We tried each change at the floorplan before a full run. The floorplan stage with the new grid was run, its supply wires were put in place of the routed layout's (signal wires unchanged), and OpenROAD's static analysis solved it with the sign-off run's instance powers and the resistances of the sign-off's log. This reproduces the sign-off's 2.25% and 2.46% on the unchanged top, and 0.66% on the unchanged tile. These trial figures are estimates; the figures below them come from full builds.
+We tried each change at the floorplan before a full run, with a scratch script outside the repository. The floorplan stage with the new grid was run, its supply wires were put in place of the routed layout's (signal wires unchanged), and OpenROAD's static analysis solved it with the sign-off run's instance powers and the resistances of the sign-off's log. This reproduces the sign-off's 2.25% and 2.46% on the unchanged top, and 0.66% on the unchanged tile. These trial figures are estimates; the figures below them come from full builds.
 
 .. list-table::
    :header-rows: 1
