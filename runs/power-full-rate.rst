@@ -131,4 +131,33 @@ The top's 205.46 mW is eight tiles at 15.886 mW (127.09 mW), six SRAMs at 45.43 
 
 VSS drop of release 1.4 (``make picture-drop``), on the same scale.
 
+Power by kind and unit
+----------------------
+
+``make power-report`` splits each level's sign-off figure over the stream (release 1.4 build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind (mW)
+     - tile
+     - top's own cells
+   * - clock tree
+     - 1.48
+     - 5.75
+   * - registers
+     - 4.64
+     - 13.36
+   * - repair buffers
+     - 2.04
+     - 4.63
+   * - logic
+     - 7.68
+     - 9.20
+   * - total
+     - 15.89
+     - 32.94
+
+In the tile the eight beams take 4.14 mW of their registers and the rest goes to the multipliers' logic. At the top the ring input (3.70 mW), the column adders (4.64 mW) and the ring buffer's registers lead, with the six SRAMs at 24.44 mW of Liberty power before the limits' 3.5 mW each. Over the stream a valid channel arrives on 99.3% of the beats, so the load enables and clock gates that hold data through idle beats save almost nothing there, and no saving was sought in this release.
+
 Not run: a grid analysis at the SS or FF corner (the sign-off takes power at TT), a dynamic drop analysis, and current density, which no limit asks for and the kit's LEF does not state.
