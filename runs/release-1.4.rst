@@ -12,7 +12,10 @@ Three builds led to it (*Power at full rate*, section Builds): e3d4e26, which fa
 electrical check on a slew miss from the second ECO round, and c0b06ad, whose tile grid at a 5.1 um
 pitch left the top's setup at +2.3 ps and four tiles' clocks over the 20 ps offset. A CI rehearsal
 (``.ci/run`` on a clean clone of 7d0e9df with an empty HOME) ended with exit 0 after 26 minutes,
-sharing the machine with the release build.
+sharing the machine with the release build. Two builds were stopped part-way once a later commit replaced
+theirs: ed77671 (the tile grid alone) and a first build of 58372d3 (the tile grid with the
+few-cells ECO). A first CI rehearsal of 7d0e9df was started without the machine's environment
+(no ``FLOW_HOME``) and failed at the kit's libraries; it was run again as above.
 
 Verdicts
 --------
