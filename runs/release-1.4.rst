@@ -5,7 +5,8 @@ Release 1.4 is the commit that adds this record. Its layouts and views come from
 THREADS=8`` on a clean checkout of commit 7d0e9df, with an empty build folder and an empty HOME, on
 the 15-core machine. It ended with exit 0 after 89 minutes: every step passed, and both levels
 gave SIGNOFF PASS. ``signoff run --release`` was then run from the working checkout, with the lock
-beside it, on that build's folder: RELEASE. The commits after 7d0e9df change only documents, the
+beside it, on that build's folder: the tile gave SIGNOFF PASS with 28 checks and the top SIGNOFF PASS with 30,
+the lock check passing at both levels. The commits after 7d0e9df change only documents, the
 pictures, the pending list and the run records.
 
 Three builds led to it (*Power at full rate*, section Builds): e3d4e26, which failed the top's
