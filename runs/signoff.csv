@@ -1,30 +1,30 @@
 name,figure,value
 bf_tile,bench_latency_cycles,10
 bf_tile,bench_throughput_permille,1000
-bf_tile,cell_area_um2,3696.22
+bf_tile,cell_area_um2,3696.44
 bf_tile,core_area_um2,5127.03
 bf_tile,die_area_um2,5127.03
 bf_tile,excepted_endpoints,0
 bf_tile,exceptions,4
-bf_tile,hold_slack_ns,0.007961
+bf_tile,hold_slack_ns,0.008042
 bf_tile,period_ns,0.709
-bf_tile,power_mw,15.7282
+bf_tile,power_mw,15.8861
 bf_tile,setup_slack_ns,0.018433
 bf_tile,synth_cells,24019
 bf_tile,timed_endpoints,15030
-bf_tile,wire_length_um,106099
+bf_tile,wire_length_um,106101
 essence_bf,bench_latency_cycles,10
 essence_bf,bench_throughput_permille,1000
-essence_bf,cell_area_um2,3913.87
+essence_bf,cell_area_um2,3890.1
 essence_bf,core_area_um2,57299.3
 essence_bf,die_area_um2,58331
 essence_bf,excepted_endpoints,8
 essence_bf,exceptions,8
-essence_bf,hold_slack_ns,0.000123
+essence_bf,hold_slack_ns,0.008181
 essence_bf,max_delays_ns,0.709
 essence_bf,period_ns,0.709
-essence_bf,power_mw,204.228
-essence_bf,setup_slack_ns,0.011196
-essence_bf,synth_cells,21368
-essence_bf,timed_endpoints,25326
-essence_bf,wire_length_um,350995
+essence_bf,power_mw,205.46
+essence_bf,setup_slack_ns,0.009321
+essence_bf,synth_cells,21423
+essence_bf,timed_endpoints,25318
+essence_bf,wire_length_um,353962
