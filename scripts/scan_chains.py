@@ -2,10 +2,15 @@
 """Trace the scan chains of a structural netlist and write the testbench's expectations."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*\])?|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[().,{};=\[\]:#]|\S")
+# Spare flops stand unclocked, every input tied, until a metal-only change takes one; that change
+# clocks it and stitches it into a chain. Until then it is left out of full scan, but only while its
+# clock is tied.
+SPARE = "spare_*"
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+|logic\s+|reg\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(.*)$")
 
 
@@ -225,13 +230,30 @@ class Level:
         raise ChainError(f"chain {chain} does not end")
 
     def all_flops(self):
+        """Every scan flop of the level and the levels inside it, and the spare ones whose clock is tied."""
         flops = []
+        spares = set()
         for instance, (cell, _, _) in self.module.instances.items():
             if is_scan_flop(self.models.get(cell, {})):
                 flops.append(instance)
+                if fnmatch.fnmatchcase(instance, SPARE) and self.tied(self.pins[instance].get("CLK")):
+                    spares.add(instance)
             elif cell in self.modules:
-                flops.extend(f"{instance}/{flop}" for flop in self.sublevel(cell).flops)
-        return flops
+                sub = self.sublevel(cell)
+                flops.extend(f"{instance}/{flop}" for flop in sub.flops)
+                spares.update(f"{instance}/{flop}" for flop in sub.spares)
+        return flops, spares
+
+    def tied(self, net):
+        """Whether the net is a constant or the output of a tie cell."""
+        while net in self.module.assigns:
+            net = self.module.assigns[net]
+        if net is None:
+            return False
+        if re.fullmatch(r"1'[bB][01]", net):
+            return True
+        driver = self.drivers.get(net)
+        return driver is not None and re.match(r"TIE(HI|LO)", self.module.instances[driver[0]][0]) is not None
 
 
 def trace_level(name, modules, models):
@@ -244,7 +266,7 @@ def trace_level(name, modules, models):
     inputs = sorted(port_bits(scan_in, "scan_in"), key=lambda bit: int(bit[8:-1]))
     outputs = sorted(port_bits(scan_out, "scan_out"), key=lambda bit: int(bit[9:-1]))
     level.chains = [level.trace(chain, inputs[chain], outputs[chain]) for chain in range(len(outputs))]
-    level.flops = level.all_flops()
+    level.flops, level.spares = level.all_flops()
     return level
 
 
@@ -257,16 +279,20 @@ def check(level, balance):
             if flop in seen:
                 problems.append(f"flop {flop} is in chains {seen[flop]} and {chain}")
             seen[flop] = chain
-    missing = [flop for flop in level.flops if flop not in seen]
+    spares = [flop for flop in level.flops if flop not in seen and flop in level.spares]
+    missing = [flop for flop in level.flops if flop not in seen and flop not in level.spares]
     for flop in missing[:10]:
-        problems.append(f"flop {flop} is in no chain")
+        if fnmatch.fnmatchcase(flop.rsplit("/", 1)[-1], SPARE):
+            problems.append(f"spare flop {flop} is clocked but in no chain")
+        else:
+            problems.append(f"flop {flop} is in no chain")
     if len(missing) > 10:
         problems.append(f"{len(missing) - 10} more flops are in no chain")
     lengths = [len(flops) for flops, _ in level.chains]
     spread = (max(lengths) - min(lengths)) / max(lengths) if max(lengths) else 1.0
     if spread > balance:
         problems.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by {100 * spread:.1f} %, more than {100 * balance:.0f} %")
-    return problems, spread
+    return problems, spread, spares
 
 
 def break_link(text, module, level, chain, position):
@@ -342,14 +368,15 @@ def main():
         print(f"fault: {target} takes the scan input of {previous}, so chain {chain} skips {previous}")
         return 0
 
-    problems, spread = check(level, arguments.balance)
+    problems, spread, spares = check(level, arguments.balance)
     lines = [f"{'chain':<6} {'flops':>6} {'inversions':>10}  {'first flop':<40} last flop"]
     for chain, (flops, inversions) in enumerate(level.chains):
         first = flops[0] if flops else "-"
         last = flops[-1] if flops else "-"
         lines.append(f"{chain:<6} {len(flops):>6} {inversions:>10}  {first:<40} {last}")
-    lines.append(f"scan flops {len(level.flops)}, in chains {sum(len(flops) for flops, _ in level.chains)}, "
+    lines.append(f"scan flops {len(level.flops) - len(spares)}, in chains {sum(len(flops) for flops, _ in level.chains)}, "
                  f"spread {100 * spread:.1f} % of the longest chain")
+    lines.append(f"spare flops left out, unclocked and tied: {len(spares)} ({SPARE})")
     lines.extend(f"problem: {problem}" for problem in problems)
     lines.append(f"SCAN CHAINS {'FAIL' if problems else 'PASS'} {arguments.top}")
     print("\n".join(lines))

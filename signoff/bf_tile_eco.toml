@@ -11,8 +11,8 @@ gds = "build/eco/bf_tile/final/bf_tile.gds"
 [frozen]
 start = "build/bf_tile/final/bf_tile.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
-except = ["spare_*", "FILLER_*"]
-reason = "the spare cells are new, unclocked and unconnected at their outputs; fill cells are taken out where they stand and the gaps filled again"
+except = ["spare_*"]
+reason = "the spare cells are new, unclocked and unconnected at their outputs"
 
 # Power is taken over the workload's stream of channels, from the edge that loads the first valid
 # ring output to the end of the last: 1,536 cycles, 99.3% of them with a valid sample. make
