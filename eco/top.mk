@@ -7,10 +7,12 @@ ECO_DIR := $(BUILD)/eco
 ECO_TILE_DIR := $(ECO_DIR)/bf_tile
 ECO_TOP_DIR := $(ECO_DIR)/essence_bf
 ECO_TOP_TILE_LEF := $(ECO_TOP_DIR)/views/bf_tile.lef
+ECO_SOURCES_STAMP := $(ECO_DIR)/src/tests/cases/workload_meta.txt
 ECO_TOP_MACROS = TILE_LEF=$(ECO_TOP_TILE_LEF) TILE_LIB=$(ECO_TILE_DIR)/views/bf_tile.ss.lib \
   TILE_LIB_FF=$(ECO_TILE_DIR)/views/bf_tile.ff.lib
 
-.PHONY: eco-start eco-synth-top eco-patch-top eco-top eco-final-top signoff-eco-tile signoff-eco-top eco
+.PHONY: eco-start eco-synth-top eco-patch-top eco-top eco-final-top signoff-eco-tile signoff-eco-top eco \
+  signoff-function-eco-tile signoff-function-eco-top check-flow-eco-tile check-flow-eco-top
 
 # START
 # The ECO starts from the released design as make builds it. Its final databases must be release
@@ -29,14 +31,14 @@ $(ECO_DIR)/start.checked: eco/start.sha256 $(ECO_START_FILES)
 
 # SYNTHESIS OF THE PATCHED RTL
 # The same synthesis as the released top's, on the patched sources; it is the ECO's files.synth.
-ECO_RTL_FILES = $(addprefix $(ECO_DIR)/src/,$(RTL_FILES))
+ECO_SYNTH_RTL = $(addprefix $(ECO_DIR)/src/,$(RTL_FILES))
 
 eco-synth-top: $(ECO_TOP_DIR)/synth/essence_bf.v
 
 $(ECO_TOP_DIR)/synth/essence_bf.v: $(ECO_SOURCES_STAMP) constraints/essence_bf.func.sdc constraints/essence_bf.common.sdc \
     tools/synth.tcl flow/common/cells.tcl $(TOP_TILE_LIB) $(LIB_STAMP)
 	rm -rf $(@D) && mkdir -p $(@D)
-	SYNTH_TOP=essence_bf SYNTH_OUT=$(@D) SYNTH_RTL="$(ECO_RTL_FILES)" SYNTH_SDC=constraints/essence_bf.func.sdc \
+	SYNTH_TOP=essence_bf SYNTH_OUT=$(@D) SYNTH_RTL="$(ECO_SYNTH_RTL)" SYNTH_SDC=constraints/essence_bf.func.sdc \
 	SYNTH_BLACKBOX=bf_tile SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  $(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	cat $(@D)/counts.rpt
@@ -51,7 +53,8 @@ eco-patch-top: $(ECO_PATCH_DIR)/cells.tsv
 $(ECO_PATCH_DIR)/saturation_patch.sv: $(ECO_DIR)/start.checked flow/eco/saturation_patch.py $(LIB_STAMP)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(PYTHON) flow/eco/saturation_patch.py patch --netlist $(TOP_DIR)/final/essence_bf.v --lib-dir $(LIB_DIR) \
-	  --lef-dir $(PLATFORM_DIR)/lef --out $@ --map $(@D)/ports.json | tee $(@D)/taps.rpt
+	  --lef-dir $(PLATFORM_DIR)/lef --out $@ --map $(@D)/ports.json > $(@D)/taps.rpt || (cat $(@D)/taps.rpt; rm -f $@; exit 1)
+	cat $(@D)/taps.rpt
 
 $(ECO_PATCH_DIR)/synth/saturation_patch.v: $(ECO_PATCH_DIR)/saturation_patch.sv flow/eco/saturation_patch.sdc tools/synth.tcl \
     flow/common/cells.tcl $(LIB_STAMP)
@@ -114,3 +117,20 @@ signoff-eco-top: $(ECO_TOP_DIR)/final/essence_bf.gds $(ECO_TOP_DIR)/final/essenc
 	signoff run signoff/essence_bf_eco.toml --out $(BUILD)/signoff/essence_bf_eco -j $(THREADS)
 
 eco: eco-final-top
+
+# SIGN-OFF OF FUNCTION OF THE ECO LEVELS
+signoff-function-eco-tile: $(ECO_SOURCES_STAMP)
+	signoff run signoff/bf_tile_eco.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(BUILD)/signoff/function_bf_tile_eco
+
+signoff-function-eco-top: $(ECO_SOURCES_STAMP)
+	signoff run signoff/essence_bf_eco.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) --out $(BUILD)/signoff/function_essence_bf_eco
+
+# FLOW RESULTS OF THE ECO LEVELS
+# As for the released levels; the top's global route is the ECO stage's last incremental one.
+check-flow-eco-tile: $(ECO_TILE_DIR)/final/bf_tile.def
+	python3 scripts/check_flow.py --level bf_tile_eco --summary $(ECO_TILE_DIR)/final/summary.rpt \
+	  --drc $(ECO_TILE_DIR)/final/drc.rpt
+
+check-flow-eco-top: $(ECO_TOP_DIR)/final/essence_bf.def
+	python3 scripts/check_flow.py --level essence_bf_eco --summary $(ECO_TOP_DIR)/final/summary.rpt \
+	  --drc $(ECO_TOP_DIR)/final/drc.rpt --congestion $(ECO_TOP_DIR)/eco/congestion_repair.rpt

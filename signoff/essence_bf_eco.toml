@@ -9,15 +9,17 @@ synth = "build/eco/essence_bf/synth/essence_bf.v"
 def = "build/eco/essence_bf/final/essence_bf.def"
 gds = "build/eco/essence_bf/final/essence_bf.gds"
 
+# Release 1.4's routed top is the start. The change's cells are added in free sites and no released
+# cell moves. The change's 14 registers join the clock leaves of the registers beside them, so the
+# clock tree keeps its cells and places and gains only those sinks. logic and netlist are left out:
+# the read-data register's bit 3 and each register after a new one in its scan chain get new inputs.
 [frozen]
 start = "build/essence_bf/final/essence_bf.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["spare_*", "FILLER_*"]
-reason = "the saturation flag's cells and the spare cells are new; fill cells are taken out where they stand and the gaps filled again"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_ring_output.overflow_flag*", "u_ring_output.saturation_event*", "u_control_pipe.saturated_stage*",
+  "u_register_port.saturated*"]
+reason = "the change's registers are new sinks of the clock tree"
 
-# Power is taken over the workload's stream of channels, from the edge that loads the first valid
-# ring output to the end of the last: 1,536 cycles, 99.3% of them with a valid sample. make
-# power-window derives it from the bench's run and checks it.
 [power]
 from_ns = 2243.631
 to_ns = 3332.655

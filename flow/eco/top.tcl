@@ -13,6 +13,49 @@ set report [open $::env(OUT)/eco_cells.rpt w]
 
 # START
 # Fill comes out, so that the new cells find free sites; the final stage fills the rows again.
+# The released wires' lengths are kept, to find the nets that the router later takes round the new
+# cells.
+proc wire_lengths {} {
+  set lengths [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set lengths [$net getName] [$wire getLength]
+    }
+  }
+  return $lengths
+}
+
+# Released nets whose wire grew by over a third and 10 um lose it and are routed again, three rounds
+# at most. Around new cells the detailed router may push a neighbour's wire far round: one net of the
+# last column's adder went from 73 to 264 um and took 150 ps from the ring output registers.
+proc reroute_detours {lengths report} {
+  set block [ord::get_db_block]
+  set file [open $report a]
+  for {set round 1} {$round <= 3} {incr round} {
+    set nets {}
+    dict for {name length} $lengths {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+      set now [[$net getWire] getLength]
+      if {$now > 1.33 * $length + 10000} {
+        lappend nets $net
+        puts $file [format "detour round %d: %s %.1f um, released %.1f um" $round $name [expr {$now / 1000.0}] [expr {$length / 1000.0}]]
+      }
+    }
+    puts "detours: round $round, [llength $nets] nets"
+    if {[llength $nets] == 0} break
+    global_route -start_incremental
+    foreach net $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc [file rootname $report]_$round.drc -verbose 1
+  }
+  close $file
+}
+
+set released_lengths [wire_lengths]
 set start [layout_snapshot]
 remove_fillers
 set released [layout_snapshot]
@@ -240,8 +283,9 @@ dict for {name beside} $beside_of {
 # PLACEMENT
 # A new flop starts on the flop beside it, as does the gate that drives the read-data register's D
 # pin, which takes the released read data late. Every other gate starts at the mean of the placed
-# cells that it joins, four times over, so that gates between new cells settle between them. Legalizing then moves only the
-# new cells into free sites.
+# cells that it joins, four times over, so that gates between new cells settle between them. On a
+# released net only the driver counts, since a tree's far sinks would pull the gate away.
+# Legalizing then moves only the new cells into free sites.
 proc inst_point {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -260,9 +304,11 @@ for {set pass 0} {$pass < 4} {incr pass} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set patch_net [string match eco_saturation_* [$net getName]]
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {$neighbour eq $inst || [$neighbour getPlacementStatus] eq "NONE"} continue
+        if {!$patch_net && ![$other isOutputSignal]} continue
         lassign [inst_point $neighbour] x y
         lappend xs $x
         lappend ys $y
@@ -282,8 +328,16 @@ dict for {name inst} $new_cells {
 }
 
 # SPARE CELLS
+# Groups over the top's logic, every cell within 50 um of one. Three places are kept free of them:
+# the last column's adders where they meet the ring output's saturators, in the band east of the
+# tiles, and the mid channel's east end, where the released global route is fullest. A first trial
+# put groups there, and the router's detours around them took 170 ps from the ring output registers.
+# Utilization is taken over the rows outside the tiles, the SRAMs and their halos, as the flow's
+# summary gives it.
 source flow/eco/spares.tcl
-add_spare_groups top
+set dbu [$block getDbUnitsPerMicron]
+add_spare_groups -pitch {30 30} -bound 50 -search 12 -avoid {{198 94 214 108} {233 93 249 108} {262 97 278 112}} \
+  -free_area [expr {[free_core_area] / $dbu / $dbu}] -report $::env(OUT)/spares.rpt
 
 legalize_changed [snapshot_masters $released]
 dict for {name inst} $new_cells {
@@ -321,6 +375,7 @@ foreach net $touched {
 global_route -end_incremental -congestion_report_file $::env(OUT)/congestion.rpt
 detailed_route -output_drc $::env(OUT)/drc_eco.rpt -verbose 1
 reroute_violations $::env(OUT)/drc_eco.rpt $::env(OUT)/drc_round
+reroute_detours $released_lengths $::env(OUT)/detours.rpt
 
 # TIMING OF THE ROUTED CHANGE
 write_def $::env(OUT)/routed.def
@@ -347,6 +402,22 @@ set_case_analysis 0 $test_controls
 repair_timing_in_place -setup -unplaced -setup_margin $eco_setup_margin -skip_buffering -fewest_cells
 repair_timing_in_place -hold -unplaced -hold_margin $eco_hold_margin -missed_only
 unset_case_analysis $test_controls
+# A released cell keeps its place, so it may only change its threshold flavour: a repair that gave it
+# a larger size takes instead its own size in the fastest flavour.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start $name] || [string match eco_saturation_* $name]} continue
+  set before [lindex [dict get $start $name] 0]
+  set after [[$inst getMaster] getName]
+  if {$before eq $after} continue
+  set before_master [[ord::get_db] findMaster $before]
+  if {[[$inst getMaster] getWidth] == [$before_master getWidth]} continue
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $before -> base flavour]} {
+    error "eco: $name was $before"
+  }
+  $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  puts "eco: $name kept in its footprint as ${base}_ASAP7_75t_SL, not $after"
+}
 legalize_changed [snapshot_masters $repaired]
 set report [open $::env(OUT)/eco_cells.rpt a]
 foreach inst [$block getInsts] {
@@ -369,6 +440,16 @@ foreach net $touched {
 global_route -end_incremental -congestion_report_file $::env(OUT)/congestion_repair.rpt
 detailed_route -output_drc $::env(OUT)/drc_repair.rpt -verbose 1
 reroute_violations $::env(OUT)/drc_repair.rpt $::env(OUT)/drc_repair_round
+reroute_detours $released_lengths $::env(OUT)/detours_repair.rpt
+
+# No released cell may have moved.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start $name] || [string match FILLER_* $name]} continue
+  if {[lrange [dict get $start $name] 1 2] ne [$inst getLocation]} {
+    error "eco: released cell $name moved"
+  }
+}
 
 write_db $::env(OUT)/essence_bf.odb
 write_def $::env(OUT)/essence_bf.def
