@@ -13,6 +13,9 @@ include tools/scan.mk
 include tools/power.mk
 include tools/equiv.mk
 include flow/handoff.mk
+include eco/sources.mk
+include eco/tile.mk
+include eco/top.mk
 
 .PHONY: all model clean
 
@@ -72,6 +75,20 @@ check-flow-fault:
 	  --congestion tests/cases/check_flow/one_overflow.rpt --pending /dev/null > $(BUILD)/check_flow_overflow.log; \
 	  test $$? -eq 1 && grep -q '^FAIL  essence_bf.flow.global_route ' $(BUILD)/check_flow_overflow.log
 
+# CHAIN CHECK FAULT CASE
+# A flop in no chain fails the chain check, though unclocked spare flops are left out of full scan;
+# so does a spare flop that has been clocked but not stitched.
+.PHONY: scan-chains-fault
+scan-chains-fault: $(SCAN_CELLS)
+	@rm -rf $(SCAN_DIR)/fault_unchained && mkdir -p $(SCAN_DIR)/fault_unchained
+	if $(PYTHON) scripts/scan_chains.py --top scan_level --netlist tests/cases/scan_chains/unchained_flop.v \
+	  --models $(SCAN_CELLS) --report $(SCAN_DIR)/fault_unchained/scan_chains.rpt > /dev/null; then \
+	  echo "scan-chains-fault: the chain check passed a flop in no chain"; exit 1; fi
+	grep -q '^problem: flop real_flop_reg is in no chain' $(SCAN_DIR)/fault_unchained/scan_chains.rpt
+	grep -q '^problem: spare flop spare_01_sdf_0 is clocked but in no chain' $(SCAN_DIR)/fault_unchained/scan_chains.rpt
+	! grep -q '^problem: .*spare_00' $(SCAN_DIR)/fault_unchained/scan_chains.rpt
+	grep -E '^(problem|spare flops)' $(SCAN_DIR)/fault_unchained/scan_chains.rpt
+
 # SIGN-OFF OF EVERY LEVEL
 # From an empty build folder to GDS at both levels, the sign-off of the tile and then of the top,
 # the hand-off views and the project's own measurements. Every step runs, and the target fails at
@@ -107,4 +124,4 @@ picture-drop:
 ci: check-sources signoff-function-tile signoff-function-top equiv-tile equiv-top signoff-early-tile \
     check-flow-tile check-flow-top check-flow-fault signoff-early-top check-floorplan check-floorplan-fault report-faults \
     scan-shift-tile scan-shift-top scan-shift-fault idle-hold idle-hold-fault check-handoff-abstract check-handoff-abstract-fault \
-    check-handoff-contents-fault power-full-rate-fault equiv-top-fault-sim
+    check-handoff-contents-fault power-full-rate-fault equiv-top-fault-sim scan-chains-fault

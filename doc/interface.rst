@@ -214,7 +214,7 @@ For every beam b of the ring output, with n the channel index:
 * ``ring_out_valid`` = 1 and ``ring_out_channel`` = n.
 * ``ring_out_i`` beam b = sat24(U_i(b) + sum over antennas a of P_i(a, b)), and ``ring_out_q`` alike with P_q and U_q.
 
-P(a, b) is the product of antenna a for beam b (below), U(b) is the upstream term of the ring buffer (below), and sat24 limits to the range -2^23 to 2^23-1. The eight products alone never exceed 21 bits, so only the upstream term can saturate a result.
+P(a, b) is the product of antenna a for beam b (below), U(b) is the upstream term of the ring buffer (below), and sat24 limits to the range -2^23 to 2^23-1. The eight products alone never exceed 21 bits, so only the upstream term can saturate a result. A channel with a saturated result sets the status bit ``saturated`` (see Status).
 
 When ``ring_out_valid`` is 0, ``ring_out_channel``, ``ring_out_i`` and ``ring_out_q`` are 0.
 
@@ -468,7 +468,12 @@ Status, 0x804
      - W1C
      - 0
      - a ring input channel was dropped for want of its partner
-   * - 31:3
+   * - 3
+     - saturated
+     - W1C
+     - 0
+     - a valid channel left the ring output with a beam's I or Q sum clamped
+   * - 31:4
      -
      - RO
      - 0
@@ -476,9 +481,11 @@ Status, 0x804
 
 Apply_waiting is set one edge after a tracking write with a nonzero strobe enters. It is cleared one edge after the capture edge of a valid frame start with ``apply_hold`` = 0, unless such a write enters at that capture edge.
 
-A sticky bit is cleared by writing 1 to it. If an event reaches the bit at the same edge as the clear, it stays set. Note that underrun and unpaired reach the status register 5 edges after the event (see Ring buffer), so an event shortly before a clear can set the bit again after it.
+Saturated is set by every valid channel that leaves on the ring output with at least one clamped sum. A sum is clamped when the value before sat24, upstream term included where ``upstream_enable`` adds it, lies above 2^23-1 or below -2^23. One beam's I or Q is enough. A sum of exactly 2^23-1 or -2^23 does not set the bit. The event of the channel captured at edge t is taken at its output edge t+9 and sets the bit at edge t+15, 6 edges after the output edge. A status read executed at edge t+15 returns the value before it, and the bit is set all the same. A beat with ``ring_out_valid`` = 0 never sets the bit, whatever the output stage holds on it. That includes idle beats after a clamped channel, on which the sums and the upstream term of that channel are still held. Every event counts, on either phase of ``axi_clk`` and on consecutive edges alike.
 
-Control and status live in the core domain. They are reset by ``rst_n`` only.
+A sticky bit is cleared by writing 1 to it, and bits written 0 are left as they are. If an event reaches the bit at the same edge as the clear, it stays set. Note that underrun and unpaired reach the status register 5 edges after the event (see Ring buffer), and saturated 6 edges after the output edge, so an event shortly before a clear can set the bit again after it.
+
+Control and status live in the core domain. They are reset by ``rst_n`` only. The channels that a core reset drops never leave, so they set no status bit (see Core reset).
 
 Byte strobes
 ~~~~~~~~~~~~
@@ -732,3 +739,10 @@ Scan and test
 -------------
 
 In shift mode ``test_mode`` is 1 and ``scan_en`` is 1, and ``clk`` runs at 5 ns. ``test_mode`` forces every clock gate on, the ``axi_clk`` gate included, so every scan flop shifts on ``clk``. The top has 16 chains, the tile 4. Top chain j runs through a segment of the top's own flops, then chain j mod 4 of tile j div 4 and the same chain of tile (j div 4)+4. The chains are stitched by the flow, so in the RTL ``scan_out`` is 0.
+
+While ``scan_en`` is 1 the sticky status bits (underrun, unpaired and saturated) have no defined value. After scan the next ``rst_n`` defines them again.
+
+Changes from release 1.4
+------------------------
+
+This interface describes the design with the change of *Essence-BF change request: saturation status*, made as an ECO on the release 1.4 layout. It differs from release 1.4 in status bit 3 alone. In release 1.4 that bit reads 0 and nothing sets it, and the read-as-0 field of the status register is bits 31:3. The ports, the ring output's data, channel and valid, the latency, the other registers and bits and their timing, and the behaviour in reset and in scan are those of release 1.4.

@@ -468,6 +468,28 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
 
 Each change reran the model, the testbench, coverage, the mutants and both equivalence proofs, and kept the latency at 10 cycles on every beam.
 
+Release 1.4 is frozen, and its RTL, testbench, model and workload files stay as released, so the release build still makes its databases. The one change since is the sticky status bit ``saturated`` of *Essence-BF change request: saturation status*, and that request is the reason for the patched RTL in eco/. The change is made as an ECO. eco/rtl.patch holds the RTL change, eco/tb.patch and eco/model.patch the testbench's and the model's, and ``make eco-sources`` applies all three with ``patch -p1`` to a copy of rtl/, tb/, model/ and the test cases in the build folder. The ECO's design configurations point at that copy.
+
+Saturation status
+-----------------
+
+The bit tells the control software that a channel left on the ring with a clamped sum (*Essence-BF interface*, section Status). Its event reaches the bit 6 edges after the output edge E, where the request allows 8.
+
+* Each beam's saturator in the output stage already detects the overflow, since the two top bits of its 25-bit sum then differ. A flag register beside each beam's output registers (``overflow_flag``, eight in all) is loaded at E with the I or Q overflow of that beam, gated by the same ``live`` term (valid and out of reset) that zeros the output registers. It needs no reset of its own.
+* At E+1 the eight flags are combined into ``saturation_event``. Taking the OR from registers keeps it off the path from the adders to the output registers.
+* The event travels west on the control pipe's wire stages, four registers beside ``underrun_stage`` (``saturated_stage``, E+2 to E+5), because the register port sits in the west column and the output stage in the east band.
+* The register port sets ``saturated`` at E+6. An event wins over a clear at the same edge, as for underrun and unpaired.
+
+Underrun takes the same way west in 5 edges, because its event is registered at E itself. Saturation takes one edge more for the OR. The flag follows ``live`` and the event register resets with the output stage, while the wire stages and the bit reset with the register port, so an event in flight at a core reset is cleared before the reset ends.
+
+The ECO design differs from the released one as follows:
+
+* The top gains 14 registers (8 flags, the event, 4 wire stages and the status bit), an OR of eight inputs, the bit's set and clear logic and one more bit in the status read data. The tile's RTL is unchanged.
+* The ports, the sample path, the latency, the other registers and bits and their timing stay as released.
+* The testbench's reference models the bit with a delay of 6 edges, so every status read checks it, and the saturation run adds directed tests of its edge, its limits, its clear and its resets. The workload clamps 968 sums, so its status after the run is 0x8 where release 1.4 read 0.
+* The tile's ECO configuration adds a small bench of its own (``bf_tile_lane_tb``, in eco/tb.patch) that checks the lane and reply outputs at the tile's pins. The top leaves the last column's lane outputs open, so a mutant of their register select survived the top's bench alone.
+* The model sets the bit when a clamped channel leaves, as it sets underrun and unpaired without their delay to the status register. ``make eco-sources`` checks that the patched model writes the released workload's stimulus and ring outputs byte for byte.
+
 Change from the first plan
 --------------------------
 

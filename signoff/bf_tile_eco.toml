@@ -69,6 +69,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# The top leaves the last column's lane and reply outputs open, so they are checked at the tile's
+# own pins.
+[[extra_bench]]
+top = "bf_tile_lane_tb"
+files = ["build/eco/src/tb/bf_tile_lane_tb.sv"]
+plusargs = ["+seed=1"]
+
 # The bench is the top's, which holds the ring buffer's memories.
 [[macro]]
 name = "fakeram_256x128"
