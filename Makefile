@@ -124,4 +124,5 @@ picture-drop:
 ci: check-sources signoff-function-tile signoff-function-top equiv-tile equiv-top signoff-early-tile \
     check-flow-tile check-flow-top check-flow-fault signoff-early-top check-floorplan check-floorplan-fault report-faults \
     scan-shift-tile scan-shift-top scan-shift-fault idle-hold idle-hold-fault check-handoff-abstract check-handoff-abstract-fault \
-    check-handoff-contents-fault power-full-rate-fault equiv-top-fault-sim scan-chains-fault
+    check-handoff-contents-fault power-full-rate-fault equiv-top-fault-sim scan-chains-fault \
+    eco-check-sources signoff-function-eco-tile signoff-function-eco-top check-flow-eco-tile check-flow-eco-top

@@ -12,7 +12,7 @@ ECO_TOP_MACROS = TILE_LEF=$(ECO_TOP_TILE_LEF) TILE_LIB=$(ECO_TILE_DIR)/views/bf_
   TILE_LIB_FF=$(ECO_TILE_DIR)/views/bf_tile.ff.lib
 
 .PHONY: eco-start eco-synth-top eco-patch-top eco-top eco-final-top signoff-eco-tile signoff-eco-top eco \
-  signoff-function-eco-tile signoff-function-eco-top check-flow-eco-tile check-flow-eco-top
+  signoff-function-eco-tile signoff-function-eco-top check-flow-eco-tile check-flow-eco-top picture-eco-top
 
 # START
 # The ECO starts from the released design as make builds it. Its final databases must be release
@@ -134,3 +134,17 @@ check-flow-eco-tile: $(ECO_TILE_DIR)/final/bf_tile.def
 check-flow-eco-top: $(ECO_TOP_DIR)/final/essence_bf.def
 	python3 scripts/check_flow.py --level essence_bf_eco --summary $(ECO_TOP_DIR)/final/summary.rpt \
 	  --drc $(ECO_TOP_DIR)/final/drc.rpt --congestion $(ECO_TOP_DIR)/eco/congestion_repair.rpt
+
+# PICTURE
+# The ECO top's cells, with the change's cells and the spare groups highlighted, drawn from the
+# final DEF as the released pictures are.
+ECO_PICTURE := doc/images/essence_bf_eco.png
+
+picture-eco-top: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_TOP_DIR)/final/essence_bf.def flow/eco/image.tcl flow/eco/picture_marks.py
+	mkdir -p $(@D)
+	IMAGE_DEF=$< IMAGE=$(ECO_TOP_DIR)/final/essence_bf_eco_full.png TILE_LEF=$(ECO_TOP_TILE_LEF) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/eco/image.tcl > $(ECO_TOP_DIR)/final/image.log 2>&1
+	$(PYTHON) flow/eco/picture_marks.py --def $< --image $(ECO_TOP_DIR)/final/essence_bf_eco_full.png \
+	  --width $(TOP_PICTURE_WIDTH) --convert $(IMAGEMAGICK) --out $@
