@@ -13,9 +13,11 @@ include tools/scan.mk
 include tools/power.mk
 include tools/equiv.mk
 include flow/handoff.mk
+include scripts/timing_correlation.mk
 include eco/sources.mk
 include eco/tile.mk
 include eco/top.mk
+include eco/reports.mk
 
 .PHONY: all model clean
 
@@ -91,11 +93,12 @@ scan-chains-fault: $(SCAN_CELLS)
 
 # SIGN-OFF OF EVERY LEVEL
 # From an empty build folder to GDS at both levels, the sign-off of the tile and then of the top,
-# the hand-off views and the project's own measurements. Every step runs, and the target fails at
-# the end if one failed. It stays outside CI.
+# the hand-off views and the project's own measurements; then the ECO on the rebuilt release, the
+# sign-off of both ECO levels and the same measurements on the ECO's layouts. Every step runs, and
+# the target fails at the end if one failed. It stays outside CI.
 .PHONY: signoff signoff-top
 SIGNOFF_STEPS = signoff-tile signoff-top equiv-tile equiv-top handoff reports scan-shift-tile scan-shift-top check-floorplan \
-  power-full-rate equiv-top-fault-sim
+  power-full-rate equiv-top-fault-sim timing-correlation signoff-eco-tile signoff-eco-top eco-reports
 
 signoff-top: $(TOP_DIR)/final/essence_bf.gds $(TOP_DIR)/final/essence_bf.v $(foreach corner,ss ff tt,$(TILE_DIR)/views/bf_tile.$(corner).lib)
 	signoff run signoff/essence_bf.toml --out $(BUILD)/signoff/essence_bf -j $(THREADS)
@@ -125,4 +128,4 @@ ci: check-sources signoff-function-tile signoff-function-top equiv-tile equiv-to
     check-flow-tile check-flow-top check-flow-fault signoff-early-top check-floorplan check-floorplan-fault report-faults \
     scan-shift-tile scan-shift-top scan-shift-fault idle-hold idle-hold-fault check-handoff-abstract check-handoff-abstract-fault \
     check-handoff-contents-fault power-full-rate-fault equiv-top-fault-sim scan-chains-fault \
-    eco-check-sources signoff-function-eco-tile signoff-function-eco-top check-flow-eco-tile check-flow-eco-top
+    timing-correlation-fault eco-check-sources signoff-function-eco-tile signoff-function-eco-top check-flow-eco-tile check-flow-eco-top

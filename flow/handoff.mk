@@ -17,10 +17,10 @@ $(TOP_VIEW_DIR)/essence_bf.sdc: constraints/essence_bf.func.sdc constraints/esse
 	mkdir -p $(@D)
 	sed -e '/^source constraints\/essence_bf.common.sdc/{r constraints/essence_bf.common.sdc' -e 'd}' $< | grep -v '^set_driving_cell' > $@
 
-$(TOP_VIEW_DIR)/essence_bf.%.lib: $(TOP_DIR)/final/essence_bf.def $(TOP_VIEW_DIR)/essence_bf.sdc $(TILE_DIR)/views/bf_tile.%.lib \
+$(TOP_VIEW_DIR)/essence_bf.%.lib: $(TOP_FINAL_DEF) $(TOP_VIEW_DIR)/essence_bf.sdc $(TILE_VIEWS)/bf_tile.%.lib \
     flow/top/views.tcl flow/common/setup.tcl tools/layout_hooks.tcl tools/view_hooks.tcl
-	CORNER=$* IN=$(TOP_DIR)/final/essence_bf.odb SPEF=$(TOP_DIR)/final/essence_bf.spef VIEW_SDC=$(TOP_VIEW_DIR)/essence_bf.sdc \
-	  TILE_LIB=$(TILE_DIR)/views/bf_tile.$*.lib OUT=$(@D) $(PNR) -log $(@D)/views.$*.log flow/top/views.tcl > /dev/null
+	CORNER=$* IN=$(TOP_FINAL_ODB) SPEF=$(TOP_FINAL_SPEF) VIEW_SDC=$(TOP_VIEW_DIR)/essence_bf.sdc \
+	  TILE_LIB=$(TILE_VIEWS)/bf_tile.$*.lib OUT=$(@D) $(PNR) -log $(@D)/views.$*.log flow/top/views.tcl > /dev/null
 
 $(TOP_VIEW_DIR)/essence_bf.lef: $(TOP_VIEW_DIR)/essence_bf.ss.lib
 
@@ -33,17 +33,19 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss ff tt
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
 
-handoff_macro_lefs = $(if $(filter essence_bf,$(1)),$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_TILE_LEF))
-handoff_macro_libs = $(if $(filter essence_bf,$(1)),$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(TILE_DIR)/views/bf_tile.$(2).lib)
+handoff_macro_lefs = $(if $(filter essence_bf,$(1)),$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(REPORT_TOP_TILE_LEF))
+handoff_macro_libs = $(if $(filter essence_bf,$(1)),$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(TILE_VIEWS)/bf_tile.$(2).lib)
+handoff_netlist = $(if $(filter essence_bf,$(1)),$(TOP_FINAL_NETLIST),$(TILE_FINAL_NETLIST))
+handoff_spef = $(if $(filter essence_bf,$(1)),$(TOP_FINAL_SPEF),$(TILE_FINAL_SPEF))
 
 # $(1) level, $(2) mode, $(3) corner
 define handoff_sdc_rules
-$(HANDOFF_CHECK_DIR)/$(1)/$(2).$(3).reference: $(BUILD)/$(1)/final/$(1).v constraints/$(1).$(2).sdc constraints/$(1).common.sdc \
+$(HANDOFF_CHECK_DIR)/$(1)/$(2).$(3).reference: $(call handoff_netlist,$(1)) constraints/$(1).$(2).sdc constraints/$(1).common.sdc \
     scripts/port_timing.tcl scripts/port_slacks.tcl flow/common/setup.tcl $(call handoff_macro_lefs,$(1)) \
     $(call handoff_macro_libs,$(1),$(3)) $(LIB_STAMP)
 	mkdir -p $$(@D)
 	CORNER=$(3) MACRO_LEFS="$(call handoff_macro_lefs,$(1))" MACRO_LIBS="$(call handoff_macro_libs,$(1),$(3))" \
-	  LEVEL_TOP=$(1) LEVEL_NETLIST=$(BUILD)/$(1)/final/$(1).v LEVEL_SPEF=$(BUILD)/$(1)/final/$(1).spef \
+	  LEVEL_TOP=$(1) LEVEL_NETLIST=$(call handoff_netlist,$(1)) LEVEL_SPEF=$(call handoff_spef,$(1)) \
 	  MODE_SDC=constraints/$(1).$(2).sdc PORTS=$$(@D)/$(2).$(3).original.ports REFERENCE=$$@.part \
 	  $(OPENROAD_RUN) -log $$(@D)/$(2).$(3).original.log scripts/port_timing.tcl > /dev/null
 	mv $$@.part $$@
@@ -53,7 +55,7 @@ $(HANDOFF_CHECK_DIR)/$(1)/$(1).$(2).$(3).sdc: $(HANDOFF_CHECK_DIR)/$(1)/$(2).$(3
 
 $(HANDOFF_CHECK_DIR)/$(1)/$(2).$(3).standalone.ports: $(HANDOFF_CHECK_DIR)/$(1)/$(1).$(2).$(3).sdc
 	CORNER=$(3) MACRO_LEFS="$(call handoff_macro_lefs,$(1))" MACRO_LIBS="$(call handoff_macro_libs,$(1),$(3))" \
-	  LEVEL_TOP=$(1) LEVEL_NETLIST=$(BUILD)/$(1)/final/$(1).v LEVEL_SPEF=$(BUILD)/$(1)/final/$(1).spef \
+	  LEVEL_TOP=$(1) LEVEL_NETLIST=$(call handoff_netlist,$(1)) LEVEL_SPEF=$(call handoff_spef,$(1)) \
 	  MODE_SDC=$$< PORTS=$$@.part $(OPENROAD_RUN) -log $$(@D)/$(2).$(3).standalone.log scripts/port_timing.tcl > /dev/null
 	mv $$@.part $$@
 endef
@@ -75,11 +77,11 @@ HANDOFF_TOP_SDC = $(HANDOFF_CHECK_DIR)/essence_bf/essence_bf.func.ss.sdc
 STA_RUN = sta -no_splash -exit -threads $(THREADS)
 TILE_INSTANCES ?= $(foreach index,0 1 2 3 4 5 6 7,u_tile_$(index))
 
-$(BLACK_BOX_DIR)/flat.%.ports: $(HANDOFF_TOP_SDC) $(TOP_DIR)/final/essence_bf.v $(TILE_DIR)/final/bf_tile.v scripts/flat_ports.tcl scripts/port_slacks.tcl
+$(BLACK_BOX_DIR)/flat.%.ports: $(HANDOFF_TOP_SDC) $(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST) scripts/flat_ports.tcl scripts/port_slacks.tcl
 	mkdir -p $(@D)
 	$(if $(filter ideal,$*),grep -v '^set_driving_cell' $< > $(@D)/flat.$*.sdc,cp $< $(@D)/flat.$*.sdc)
-	CORNER=ss TOP=essence_bf TILE_INSTANCES="$(TILE_INSTANCES)" TOP_NETLIST=$(TOP_DIR)/final/essence_bf.v \
-	  TOP_SPEF=$(TOP_DIR)/final/essence_bf.spef TILE_NETLIST=$(TILE_DIR)/final/bf_tile.v TILE_SPEF=$(TILE_DIR)/final/bf_tile.spef \
+	CORNER=ss TOP=essence_bf TILE_INSTANCES="$(TILE_INSTANCES)" TOP_NETLIST=$(TOP_FINAL_NETLIST) \
+	  TOP_SPEF=$(TOP_FINAL_SPEF) TILE_NETLIST=$(TILE_FINAL_NETLIST) TILE_SPEF=$(TILE_FINAL_SPEF) \
 	  MODE_SDC=$(@D)/flat.$*.sdc PORTS=$@.part SRAM_PORTS=$(@D)/flat.$*.sram \
 	  $(STA_RUN) scripts/flat_ports.tcl > $(@D)/flat.$*.log 2>&1 || { tail -5 $(@D)/flat.$*.log; exit 1; }
 	mv $@.part $@
@@ -91,22 +93,26 @@ HANDOFF_SRAM_PORTS = $(BLACK_BOX_DIR)/flat.ideal.sram
 $(BLACK_BOX_DIR)/flat.ideal.sram: $(BLACK_BOX_DIR)/flat.ideal.ports
 
 # GATHERING
-# $(1) level, $(2) its build folder
+# $(1) level, $(2) its GDS, netlist, parasitics and abstract
 define handoff_level
 	mkdir -p $(HANDOFF_DIR)/$(1)
-	cp $(2)/final/$(1).gds $(2)/final/$(1).v $(2)/final/$(1).spef $(2)/views/$(1).lef $(HANDOFF_DIR)/$(1)/
+	cp $(2) $(HANDOFF_DIR)/$(1)/
 	cp $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK_DIR)/$(1)/$(1).$(mode).$(corner).sdc)) \
 	  $(HANDOFF_DIR)/$(1)/
 endef
 
 .PHONY: handoff-files handoff-reports check-handoff check-handoff-faults
 
-handoff-files: final-tile views-tile $(TOP_DIR)/final/essence_bf.gds $(TOP_DIR)/final/essence_bf.v views-top $(HANDOFF_SDC) \
-    $(HANDOFF_SRAM_PORTS) scripts/liberty_notes.py
+# The levels' layouts and the tile's views, which the flow builds where they are missing. For a
+# build that the flow does not make (the ECO's) it is left empty, and that build's files are
+# checked before the hand-off starts.
+HANDOFF_LEVELS_BUILT ?= final-tile views-tile $(TOP_DIR)/final/essence_bf.gds $(TOP_DIR)/final/essence_bf.v
+
+handoff-files: $(HANDOFF_LEVELS_BUILT) views-top $(HANDOFF_SDC) $(HANDOFF_SRAM_PORTS) scripts/liberty_notes.py
 	rm -rf $(HANDOFF_DIR)
-	$(call handoff_level,bf_tile,$(TILE_DIR))
-	$(call handoff_level,essence_bf,$(TOP_DIR))
-	cp $(foreach corner,$(HANDOFF_CORNERS),$(TILE_DIR)/views/bf_tile.$(corner).lib) $(HANDOFF_DIR)/bf_tile/
+	$(call handoff_level,bf_tile,$(TILE_FINAL_GDS) $(TILE_FINAL_NETLIST) $(TILE_FINAL_SPEF) $(TILE_VIEWS)/bf_tile.lef)
+	$(call handoff_level,essence_bf,$(TOP_FINAL_GDS) $(TOP_FINAL_NETLIST) $(TOP_FINAL_SPEF) $(TOP_VIEW_DIR)/essence_bf.lef)
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/bf_tile.$(corner).lib) $(HANDOFF_DIR)/bf_tile/
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(PYTHON) scripts/liberty_notes.py --lib $(TOP_VIEW_DIR)/essence_bf.$$corner.lib --sram-ports $(HANDOFF_SRAM_PORTS) \
 	    --out $(HANDOFF_DIR)/essence_bf/essence_bf.$$corner.lib || exit 1; \
@@ -126,7 +132,7 @@ handoff-reports: $(BENCH_DIR)/workload.log
 # Written last, over every file of the folder: the commit and whether its tree was clean, the build
 # folder, the dates of both final layouts, and the sha256 of each file.
 HANDOFF_CONTENTS = $(PYTHON) scripts/handoff_contents.py
-HANDOFF_LAYOUTS = --layout bf_tile=$(TILE_DIR)/final/bf_tile.def --layout essence_bf=$(TOP_DIR)/final/essence_bf.def
+HANDOFF_LAYOUTS = --layout bf_tile=$(TILE_FINAL_DEF) --layout essence_bf=$(TOP_FINAL_DEF)
 
 .PHONY: handoff-contents check-handoff-contents check-handoff-contents-fault
 
@@ -176,17 +182,17 @@ check-handoff-timing: $(BLACK_BOX_DIR)/flat.ideal.ports $(BLACK_BOX_DIR)/flat.dr
 	  --black-box ideal=$(BLACK_BOX_DIR)/flat.ideal.ports,$(BLACK_BOX_DIR)/view.ideal.ports \
 	  --black-box driven=$(BLACK_BOX_DIR)/flat.driven.ports,$(BLACK_BOX_DIR)/view.driven.ports \
 	  --sram-ports $(BLACK_BOX_DIR)/flat.ideal.sram --pins $(BLACK_BOX_DIR)/view.ideal.pins \
-	  --netlist $(HANDOFF_TOP)/essence_bf.v --source "flat: $(TOP_DIR)/final and $(TILE_DIR)/final, func at SS" \
+	  --netlist $(HANDOFF_TOP)/essence_bf.v \
+	  --source "flat: $(patsubst %/,%,$(dir $(TOP_FINAL_NETLIST))) and $(patsubst %/,%,$(dir $(TILE_FINAL_NETLIST))), func at SS" \
 	  --source "view: $(HANDOFF_TOP)/essence_bf.lef, essence_bf.ss.lib, constraints $(HANDOFF_TOP)/essence_bf.func.ss.sdc" \
 	  --report $(HANDOFF_DIR)/reports/handoff_timing.rpt
 
-HANDOFF_ABSTRACT_FILES = $(TOP_VIEW_DIR)/essence_bf.lef $(TOP_DIR)/final/essence_bf.gds $(TILE_DIR)/views/bf_tile.lef \
-  $(TILE_DIR)/final/bf_tile.gds
+HANDOFF_ABSTRACT_FILES = $(TOP_VIEW_DIR)/essence_bf.lef $(TOP_FINAL_GDS) $(TILE_VIEWS)/bf_tile.lef $(TILE_FINAL_GDS)
 
 check-handoff-abstract: $(HANDOFF_ABSTRACT_FILES)
-	$(GDS_PYTHON) scripts/check_abstract.py --lef $(TOP_VIEW_DIR)/essence_bf.lef --gds $(TOP_DIR)/final/essence_bf.gds \
+	$(GDS_PYTHON) scripts/check_abstract.py --lef $(TOP_VIEW_DIR)/essence_bf.lef --gds $(TOP_FINAL_GDS) \
 	  --cell essence_bf --tech $(GDS_TECH) --report $(HANDOFF_CHECK_DIR)/abstract_essence_bf.rpt
-	$(GDS_PYTHON) scripts/check_abstract.py --lef $(TILE_DIR)/views/bf_tile.lef --gds $(TILE_DIR)/final/bf_tile.gds \
+	$(GDS_PYTHON) scripts/check_abstract.py --lef $(TILE_VIEWS)/bf_tile.lef --gds $(TILE_FINAL_GDS) \
 	  --cell bf_tile --tech $(GDS_TECH) --report $(HANDOFF_CHECK_DIR)/abstract_bf_tile.rpt
 
 # Every check runs, also after one has failed, and the target fails afterwards.
@@ -225,8 +231,8 @@ check-handoff-sdc-fault: $(HANDOFF_CHECK_DIR)/bf_tile/func.ss.original.ports $(H
 	rm -rf $(HANDOFF_FAULT_DIR)/sdc && mkdir -p $(HANDOFF_FAULT_DIR)/sdc
 	awk '/^set_input_delay .* -max .*\$$lane_inputs/ { $$5 += 10 } { print }' $(HANDOFF_CHECK_DIR)/bf_tile/bf_tile.func.ss.sdc > $(HANDOFF_SDC_FAULT)
 	! cmp -s $(HANDOFF_CHECK_DIR)/bf_tile/bf_tile.func.ss.sdc $(HANDOFF_SDC_FAULT)
-	-CORNER=ss MACRO_LEFS= MACRO_LIBS= LEVEL_TOP=bf_tile LEVEL_NETLIST=$(TILE_DIR)/final/bf_tile.v \
-	  LEVEL_SPEF=$(TILE_DIR)/final/bf_tile.spef MODE_SDC=$(HANDOFF_SDC_FAULT) PORTS=$(HANDOFF_FAULT_DIR)/sdc/standalone.ports \
+	-CORNER=ss MACRO_LEFS= MACRO_LIBS= LEVEL_TOP=bf_tile LEVEL_NETLIST=$(TILE_FINAL_NETLIST) \
+	  LEVEL_SPEF=$(TILE_FINAL_SPEF) MODE_SDC=$(HANDOFF_SDC_FAULT) PORTS=$(HANDOFF_FAULT_DIR)/sdc/standalone.ports \
 	  $(OPENROAD_RUN) -log $(HANDOFF_FAULT_DIR)/sdc/standalone.log scripts/port_timing.tcl > /dev/null
 	if $(PYTHON) scripts/check_handoff_timing.py \
 	  --standalone bf_tile.func.ss=$(HANDOFF_CHECK_DIR)/bf_tile/func.ss.original.ports,$(HANDOFF_FAULT_DIR)/sdc/standalone.ports \
@@ -243,7 +249,7 @@ check-handoff-abstract-fault: $(HANDOFF_ABSTRACT_FILES)
 	  /^  OBS$$/ { obs = 1 } obs && /LAYER M7 ;/ { skip = 2 } skip { skip--; next } { print }' \
 	  $(TOP_VIEW_DIR)/essence_bf.lef > $(HANDOFF_LEF_FAULT)
 	! cmp -s $(TOP_VIEW_DIR)/essence_bf.lef $(HANDOFF_LEF_FAULT)
-	if $(GDS_PYTHON) scripts/check_abstract.py --lef $(HANDOFF_LEF_FAULT) --gds $(TOP_DIR)/final/essence_bf.gds \
+	if $(GDS_PYTHON) scripts/check_abstract.py --lef $(HANDOFF_LEF_FAULT) --gds $(TOP_FINAL_GDS) \
 	  --cell essence_bf --tech $(GDS_TECH) --report $(HANDOFF_FAULT_DIR)/abstract/abstract.rpt \
 	  > $(HANDOFF_FAULT_DIR)/abstract/judge.log; then \
 	  cat $(HANDOFF_FAULT_DIR)/abstract/judge.log; echo "check-handoff-abstract-fault: the check passed a bad abstract"; exit 1; fi

@@ -667,3 +667,12 @@ stages read the same worst figures as the sign-off within 1.0 ps:
 The top's hold at FF from ``u_feeder.channel_index`` to ``u_control_pipe.channel_rank`` is now
 +8.4 ps at sign-off, where release 1.3 had +0.1 ps: the ECO padded it to its 8 ps margin on
 figures that the sign-off shares. The per-end comparison above was not repeated on these layouts.
+
+Repeating the comparison
+------------------------
+
+The comparison is now a make target, ``make timing-correlation``, and ``make eco-timing-correlation`` runs it on the ECO's layouts and sign-off runs. For each level it repeats the final stage's timing session on the stage's database and its own extraction, with both corners loaded and each macro on its corner's view: in ``func`` with the flow's constraints and ``scan_en`` and ``test_mode`` held at 0, as the stage summary's ``func`` rows, and in ``shift`` with the shift constraints. The ``func`` session must read the worst slacks of the stage's ``summary.rpt`` again within its rounding. The sign-off side is the end list that the sign-off run leaves in ``timing/MODE/CORNER/sta.tsv``, checked against its own worst-slack row. The 20 worst ends at sign-off are compared for hold at FF and setup at SS in both modes (``scripts/timing_correlation.py``), and the reports go to ``build/reports/timing_correlation_bf_tile.rpt`` and ``timing_correlation_essence_bf.rpt``.
+
+The target fails when a report is missing, lacks its section or holds a line that it cannot read, when an end of the sign-off's list is not timed by the flow's session, and when the session does not repeat the stage summary. The differences themselves are listed and not held to a limit. ``make timing-correlation-fault`` shows it failing on a sign-off end list without its hold rows and on a flow session without its setup ends.
+
+The release 1.5 run of the target will be recorded here.

@@ -7,18 +7,32 @@ REPORT_FAULT_DIR = $(REPORT_DIR)/fault
 PYTHON ?= python3
 REPORT_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 REPORT_SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-REPORT_TILE_LEF = $(TILE_DIR)/views/bf_tile.lef
+REPORT_TILE_LEF = $(TILE_VIEWS)/bf_tile.lef
 
 # LEVEL FILES
 # A level is read from its final netlist and parasitics once both exist, else from its placement.
+# The reports and the hand-off read the levels through these names only, so that another build
+# of the same files (the ECO's) can be named on the command line; the flow's own rules stay on
+# TILE_DIR and TOP_DIR.
 TILE_FINAL_NETLIST ?= $(TILE_DIR)/final/bf_tile.v
 TILE_FINAL_SPEF ?= $(TILE_DIR)/final/bf_tile.spef
 TILE_FINAL_DEF ?= $(TILE_DIR)/final/bf_tile.def
+TILE_FINAL_ODB ?= $(TILE_DIR)/final/bf_tile.odb
+TILE_FINAL_GDS ?= $(TILE_DIR)/final/bf_tile.gds
 TILE_PLACED_DEF ?= $(TILE_DIR)/place/bf_tile.def
+TILE_VIEWS ?= $(TILE_DIR)/views
 TOP_FINAL_NETLIST ?= $(TOP_DIR)/final/essence_bf.v
 TOP_FINAL_SPEF ?= $(TOP_DIR)/final/essence_bf.spef
 TOP_FINAL_DEF ?= $(TOP_DIR)/final/essence_bf.def
+TOP_FINAL_ODB ?= $(TOP_DIR)/final/essence_bf.odb
+TOP_FINAL_GDS ?= $(TOP_DIR)/final/essence_bf.gds
 TOP_PLACED_DEF ?= $(TOP_DIR)/place/essence_bf.def
+REPORT_TOP_TILE_LEF ?= $(TOP_TILE_LEF)
+
+# SIGN-OFF CONFIGURATIONS
+TOP_CONFIG ?= signoff/essence_bf.toml
+TILE_LIMITS ?= signoff/bf_tile.limits.toml
+TOP_LIMITS ?= signoff/essence_bf.limits.toml
 
 tile_final = $(and $(wildcard $(TILE_FINAL_NETLIST)),$(wildcard $(TILE_FINAL_SPEF)))
 top_final = $(and $(wildcard $(TOP_FINAL_NETLIST)),$(wildcard $(TOP_FINAL_SPEF)))
@@ -46,12 +60,14 @@ report-faults:
 # Register stages from the sample pins to the ring output, on the synthesized netlists until the
 # final ones exist, and the bench's measured figure.
 LATENCY = $(PYTHON) scripts/latency_report.py $(addprefix --lef ,$(REPORT_CELL_LEFS) $(REPORT_SRAM_LEF))
-latency_tile_netlist = $(or $(wildcard $(TILE_FINAL_NETLIST)),$(TILE_DIR)/synth/bf_tile.v)
-latency_top_netlist = $(or $(wildcard $(TOP_FINAL_NETLIST)),$(TOP_DIR)/synth/essence_bf.v)
+TILE_SYNTH_NETLIST ?= $(TILE_DIR)/synth/bf_tile.v
+TOP_SYNTH_NETLIST ?= $(TOP_DIR)/synth/essence_bf.v
+latency_tile_netlist = $(or $(wildcard $(TILE_FINAL_NETLIST)),$(TILE_SYNTH_NETLIST))
+latency_top_netlist = $(or $(wildcard $(TOP_FINAL_NETLIST)),$(TOP_SYNTH_NETLIST))
 
 latency-report:
 	$(LATENCY) --top-netlist $(latency_top_netlist) --tile-netlist $(latency_tile_netlist) \
-	  --bench-log $(BUILD)/bench/workload.log --rtl-dir rtl --report $(REPORT_DIR)/latency.rpt
+	  --bench-log $(BENCH_DIR)/workload.log --rtl-dir $(BENCH_RTL_DIR) --report $(REPORT_DIR)/latency.rpt
 
 # One more register in front of a product bit of beam 5, and a bench that measured 11 cycles.
 latency-report-fault:
@@ -122,12 +138,11 @@ clock-report-fault:
 # tile's own drop from its sign-off report, against the sum of both levels' limits.
 TOP_SIGNOFF_RUN ?= $(BUILD)/signoff/essence_bf
 TILE_SIGNOFF_REPORT ?= $(BUILD)/signoff/bf_tile/report.json
-TILE_SUPPLY_DROP = $(PYTHON) scripts/tile_supply_drop.py --top-limits signoff/essence_bf.limits.toml \
-  --tile-limits signoff/bf_tile.limits.toml
+TILE_SUPPLY_DROP = $(PYTHON) scripts/tile_supply_drop.py --top-limits $(TOP_LIMITS) --tile-limits $(TILE_LIMITS)
 
 tile-supply-drop:
 	$(TILE_SUPPLY_DROP) --top-run $(TOP_SIGNOFF_RUN) --tile-report $(TILE_SIGNOFF_REPORT) --def $(TOP_FINAL_DEF) \
-	  --tile-lef $(TOP_TILE_LEF) --report $(REPORT_DIR)/tile_supply_drop.rpt
+	  --tile-lef $(REPORT_TOP_TILE_LEF) --report $(REPORT_DIR)/tile_supply_drop.rpt
 
 # A tile whose own VDD drop is 2.9%, on a top run of two tiles.
 tile-supply-drop-fault:
@@ -141,15 +156,17 @@ tile-supply-drop-fault:
 	grep '^FAIL' $(REPORT_FAULT_DIR)/tile_supply_drop.log
 
 # POWER WINDOW
-# Both levels' sign-off configurations must take power over the workload's stream of channels, as
-# the bench's run shows it: from the edge that loads the first valid output to the end of the last.
+# Both levels' sign-off configurations, the released ones and the ECO's, must take power over the
+# workload's stream of channels, as the bench's run shows it: from the edge that loads the first
+# valid output to the end of the last.
 STREAM_RUN = $(BUILD)/power_window/rtl.log
 POWER_WINDOW = $(PYTHON) scripts/power_window.py --run $(STREAM_RUN)
+POWER_WINDOW_CONFIGS ?= bf_tile=signoff/bf_tile.toml essence_bf=signoff/essence_bf.toml \
+  bf_tile_eco=signoff/bf_tile_eco.toml essence_bf_eco=signoff/essence_bf_eco.toml
 
 .PHONY: power-window power-window-fault
 power-window: $(STREAM_RUN)
-	$(POWER_WINDOW) --config bf_tile=signoff/bf_tile.toml --config essence_bf=signoff/essence_bf.toml \
-	  --out $(REPORT_DIR)/power_window.txt
+	$(POWER_WINDOW) $(addprefix --config ,$(POWER_WINDOW_CONFIGS)) --out $(REPORT_DIR)/power_window.txt
 
 # The window fails once it starts one cycle early, and once it ends one cycle short.
 power-window-fault: $(STREAM_RUN)
@@ -179,7 +196,7 @@ power-report:
 	$(POWER_REPORT) --level bf_tile --run $(TILE_SIGNOFF_RUN) --def $(TILE_FINAL_DEF) \
 	  --out $(REPORT_DIR)/power_bf_tile.txt || status=1; \
 	$(POWER_REPORT) --level essence_bf --run $(TOP_SIGNOFF_RUN) --def $(TOP_FINAL_DEF) \
-	  --sub-level bf_tile=$(TILE_SIGNOFF_REPORT) --limits signoff/essence_bf.limits.toml \
+	  --sub-level bf_tile=$(TILE_SIGNOFF_REPORT) --limits $(TOP_LIMITS) \
 	  --out $(REPORT_DIR)/power_essence_bf.txt || status=1; \
 	exit $$status
 
@@ -210,15 +227,15 @@ POWER_STIMULI = workload full_rate
 TILE_TT_SPEF ?= $(TILE_SIGNOFF_RUN)/parasitics/TT.spef
 TOP_TT_SPEF ?= $(TOP_SIGNOFF_RUN)/parasitics/TT.spef
 POWER_LEVEL = openroad -no_splash -no_init -threads 1 -exit scripts/power_level.tcl
-POWER_FULL_RATE = $(PYTHON) scripts/power_full_rate.py --limits signoff/essence_bf.limits.toml
+POWER_FULL_RATE = $(PYTHON) scripts/power_full_rate.py --limits $(TOP_LIMITS)
 
 # $(1) stimulus folder, as a shell word
 power_tile_session = LEVEL_DEF=$(TILE_FINAL_DEF) LEVEL_SPEF=$(TILE_TT_SPEF) LEVEL_SDC=constraints/bf_tile.func.sdc \
   SAIF=$(1)/activity.saif SAIF_SCOPE=$(BENCH_TOP)/dut/u_tile_0 MACRO_LEFS= MACRO_LIBS= OUT=$(1)/bf_tile \
   $(POWER_LEVEL) > $(1)/bf_tile/session.log 2>&1
 power_top_session = LEVEL_DEF=$(TOP_FINAL_DEF) LEVEL_SPEF=$(TOP_TT_SPEF) LEVEL_SDC=constraints/essence_bf.func.sdc \
-  SAIF=$(1)/activity.saif SAIF_SCOPE=$(BENCH_TOP)/dut MACRO_LEFS="$(REPORT_SRAM_LEF) $(TOP_TILE_LEF)" \
-  MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(TILE_DIR)/views/bf_tile.tt.lib" OUT=$(1)/essence_bf \
+  SAIF=$(1)/activity.saif SAIF_SCOPE=$(BENCH_TOP)/dut MACRO_LEFS="$(REPORT_SRAM_LEF) $(REPORT_TOP_TILE_LEF)" \
+  MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(TILE_VIEWS)/bf_tile.tt.lib" OUT=$(1)/essence_bf \
   $(POWER_LEVEL) > $(1)/essence_bf/session.log 2>&1
 
 .PHONY: power-full-rate power-full-rate-fault
@@ -268,7 +285,7 @@ power-full-rate-fault:
 HOLD_AUDIT_DIR = $(REPORT_DIR)/hold_audit
 HOLD_PATTERN ?= hold*
 HOLD_REASONS ?= flow/hold_reasons.txt
-HOLD_TILE_VIEWS ?= $(TILE_DIR)/views
+HOLD_TILE_VIEWS ?= $(TILE_VIEWS)
 hold_top_lefs = $(REPORT_SRAM_LEF) $(HOLD_TILE_VIEWS)/bf_tile.lef
 hold_top_libs = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(HOLD_TILE_VIEWS)/bf_tile.$(1).lib
 HOLD_AUDIT = $(PYTHON) scripts/hold_audit.py --level bf_tile --level essence_bf

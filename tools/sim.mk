@@ -3,10 +3,14 @@
 BENCH_DIR := $(BUILD)/bench
 BENCH_TOP := essence_bf_tb
 BENCH_PERIOD_NS ?= 0.709
-BENCH_RTL := $(sort $(wildcard rtl/*.sv))
+BENCH_RTL_DIR ?= rtl
+BENCH_TB_DIR ?= tb
+# The bench reads its vectors from tests/cases under the folder that it runs in.
+BENCH_WORK_DIR ?= .
+BENCH_RTL := $(sort $(wildcard $(BENCH_RTL_DIR)/*.sv))
 BENCH_MODELS := tb/models/ICGx1_ASAP7_75t_R.sv tb/models/fakeram_256x128.sv
-BENCH_SOURCES := tb/essence_bf_tb_pkg.sv tb/essence_bf_tb.sv
-BENCH_INCLUDES := tb/essence_bf_tb_reference.svh tb/essence_bf_tb_tests.svh
+BENCH_SOURCES := $(BENCH_TB_DIR)/essence_bf_tb_pkg.sv $(BENCH_TB_DIR)/essence_bf_tb.sv
+BENCH_INCLUDES := $(BENCH_TB_DIR)/essence_bf_tb_reference.svh $(BENCH_TB_DIR)/essence_bf_tb_tests.svh
 BENCH_EXE := $(BENCH_DIR)/V$(BENCH_TOP)
 
 # One entry per run, as the sign-off configuration lists them
@@ -17,7 +21,7 @@ random_start = $(if $(filter power_up,$(1)),+verilator+rand+reset+2 +verilator+s
 bench_plusargs = +test=$(word 1,$(subst :, ,$(1))) $(if $(word 2,$(subst :, ,$(1))),+seed=$(word 2,$(subst :, ,$(1)))) \
                  $(call random_start,$(word 1,$(subst :, ,$(1))),$(word 2,$(subst :, ,$(1))))
 
-VERILATE_OPTIONS := --binary --timing -j $(THREADS) --top-module $(BENCH_TOP) -Itb \
+VERILATE_OPTIONS := --binary --timing -j $(THREADS) --top-module $(BENCH_TOP) -I$(BENCH_TB_DIR) \
                     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -O2
 
 .PHONY: bench bench-one bench-build
@@ -50,7 +54,8 @@ bench: $(BENCH_EXE)
 
 # The workload run alone, whose latency figure the hand-off's latency report reads.
 $(BENCH_DIR)/workload.log: $(BENCH_EXE)
-	-$(BENCH_EXE) +test=workload +period_ns=$(BENCH_PERIOD_NS) > $@.part 2>&1
+	-cd $(BENCH_WORK_DIR) && $(abspath $(BENCH_EXE)) +test=workload +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(abspath $@).part 2>&1
 	mv $@.part $@
 
 bench-one: $(BENCH_EXE)
