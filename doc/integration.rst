@@ -283,7 +283,7 @@ A steering update that spans several antennas must reach all of them at one fram
 Status
 ~~~~~~
 
-Underrun and unpaired are sticky and are cleared by writing 1. Underrun reports a channel that went out without its upstream term, which means that the lead left the window or the upstream stream stalled. Unpaired reports a ring input channel dropped for want of its partner.
+Underrun, unpaired and saturated are sticky and are cleared by writing 1. Underrun reports a channel that went out without its upstream term, which means that the lead left the window or the upstream stream stalled. Unpaired reports a ring input channel dropped for want of its partner. Saturated (bit 3) reports a channel that left on the ring output with a beam's I or Q sum clamped to 24 bits, so that the calibration can set aside the power estimates of that period. It is set 6 core clock edges after the edge that loads the channel into the ring output registers, every event counts, and a clear at the edge where an event arrives leaves it set (*Essence-BF interface*, section Status). Release 1.4 reads 0 in bit 3.
 
 Reset sequencing
 ----------------
@@ -342,6 +342,228 @@ SRAM model
 ----------
 
 The ring buffer's six ``fakeram_256x128`` SRAMs have a typical view only, and the kit has no layout of them: the GDS holds each as a black box with its pins. Every corner times them with a 10% derate either way. Figures that rest on that view are estimates: the internal paths into and out of the SRAMs (stages R7->R8 and R8->R9 of the stage-balance report), the block's power and its IR drop. No arc at the block's ports passes through an SRAM (flat timing of the hand-off), so the port timing of the views does not rest on it. The top's Liberty views carry the same note.
+
+Spare cells
+-----------
+
+The tile carries fifteen groups of spare cells and the top its own groups, so that a later fix can be made by changing metal and vias only. Every tile instance at the top holds the same fifteen groups, since the eight instances share one layout.
+
+Groups of the tile
+~~~~~~~~~~~~~~~~~~
+
+Each group holds 17 cells of one flavour, named ``spare_<group>_<kind>_<n>``, and two tie nets, ``spare_<group>_tiehi`` and ``spare_<group>_tielo``. The box is the group's extent in the tile's coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - box (um)
+     - flavour
+   * - ``spare_00``
+     - 9.34, 10.53 to 13.18, 13.23
+     - RVT
+   * - ``spare_01``
+     - 7.88, 29.16 to 12.20, 32.67
+     - RVT
+   * - ``spare_02``
+     - 9.61, 45.36 to 12.80, 48.60
+     - RVT
+   * - ``spare_03``
+     - 6.91, 62.64 to 9.83, 65.07
+     - LVT
+   * - ``spare_04``
+     - 9.77, 81.81 to 13.72, 87.21
+     - LVT
+   * - ``spare_05``
+     - 26.14, 8.64 to 28.13, 11.61
+     - RVT
+   * - ``spare_06``
+     - 24.73, 24.57 to 27.65, 27.81
+     - RVT
+   * - ``spare_07``
+     - 26.78, 49.14 to 28.73, 51.03
+     - RVT
+   * - ``spare_08``
+     - 26.46, 63.72 to 30.02, 66.96
+     - LVT
+   * - ``spare_09``
+     - 24.62, 82.89 to 27.16, 84.78
+     - SLVT
+   * - ``spare_10``
+     - 45.85, 9.45 to 48.49, 12.69
+     - RVT
+   * - ``spare_11``
+     - 44.93, 28.62 to 48.22, 31.86
+     - RVT
+   * - ``spare_12``
+     - 40.93, 47.25 to 44.06, 49.68
+     - SLVT
+   * - ``spare_13``
+     - 42.39, 63.18 to 45.41, 65.88
+     - LVT
+   * - ``spare_14``
+     - 41.58, 81.00 to 47.09, 89.91
+     - SLVT
+
+Every standard cell of the tile lies within 25 um (Manhattan) of every cell of its nearest group. The cells of a group, with the levels that tie their inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - cell
+     - tied to
+     - output at rest
+   * - ``_sdf_0``, ``_sdf_1``
+     - SDFHx1
+     - CLK, D, SE and SI on ``_tielo``
+     - QN open
+   * - ``_inv_0``, ``_inv_1``
+     - INVx2
+     - ``_tiehi``
+     - low
+   * - ``_buf_0``
+     - BUFx2
+     - ``_tielo``
+     - low
+   * - ``_nand2_0``, ``_nand2_1``
+     - NAND2x1
+     - ``_tielo``
+     - high
+   * - ``_nor2_0``, ``_nor2_1``
+     - NOR2x1
+     - ``_tiehi``
+     - low
+   * - ``_aoi21_0``, ``_aoi22_0``, ``_oai22_0``
+     - AOI21x1, AOI22x1, OAI22x1
+     - ``_tiehi``
+     - low
+   * - ``_oai21_0``
+     - OAI21x1
+     - ``_tielo``
+     - high
+   * - ``_ao22_0``
+     - AO22x1
+     - ``_tiehi``
+     - high
+   * - ``_xor2_0``
+     - XOR2x2
+     - ``_tiehi``
+     - low
+   * - ``_tiehi_0``, ``_tielo_0``
+     - TIEHIx1, TIELOx1
+     - drive the tie nets
+     -
+
+The kit has no 2:1 mux. An AO22x1 and one of the group's inverters make one: the select drives B2 and the inverter, the inverter drives A2, A1 takes the input chosen while the select is low and B1 the one chosen while it is high.
+
+Groups of the top
+~~~~~~~~~~~~~~~~~
+
+The top carries 27 groups of the same mix, in the top's coordinates. Every standard cell of the top lies within 50 um (Manhattan) of every cell of its nearest group. The groups along the north and south edges serve the port buffers there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - box (um)
+     - flavour
+   * - ``spare_00``
+     - 1.13, 8.10 to 3.67, 13.77
+     - RVT
+   * - ``spare_01``
+     - 1.13, 36.45 to 4.10, 49.68
+     - RVT
+   * - ``spare_02``
+     - 1.13, 82.35 to 3.94, 84.51
+     - RVT
+   * - ``spare_03``
+     - 5.83, 100.44 to 8.05, 102.60
+     - SLVT
+   * - ``spare_04``
+     - 1.19, 124.47 to 4.00, 127.17
+     - RVT
+   * - ``spare_05``
+     - 57.02, 100.98 to 60.59, 103.95
+     - RVT
+   * - ``spare_06``
+     - 67.23, 101.25 to 69.23, 103.41
+     - LVT
+   * - ``spare_07``
+     - 115.99, 101.25 to 117.94, 103.41
+     - RVT
+   * - ``spare_08``
+     - 149.36, 100.17 to 153.47, 103.68
+     - RVT
+   * - ``spare_09``
+     - 171.40, 101.25 to 173.18, 103.14
+     - RVT
+   * - ``spare_10``
+     - 215.51, 99.63 to 220.64, 103.68
+     - RVT
+   * - ``spare_11``
+     - 224.75, 1.89 to 229.28, 5.40
+     - RVT
+   * - ``spare_12``
+     - 225.77, 39.42 to 229.45, 42.93
+     - RVT
+   * - ``spare_13``
+     - 237.82, 87.21 to 241.54, 90.72
+     - RVT
+   * - ``spare_14``
+     - 237.22, 109.89 to 239.54, 112.05
+     - RVT
+   * - ``spare_15``
+     - 225.13, 127.17 to 228.26, 130.41
+     - RVT
+   * - ``spare_16``
+     - 224.37, 168.48 to 229.72, 173.07
+     - RVT
+   * - ``spare_17``
+     - 224.69, 198.18 to 228.91, 202.23
+     - RVT
+   * - ``spare_18``
+     - 258.88, 94.23 to 260.93, 96.12
+     - RVT
+   * - ``spare_19``
+     - 259.58, 92.61 to 261.68, 95.04
+     - RVT
+   * - ``spare_20``
+     - 258.82, 107.73 to 261.36, 110.16
+     - RVT
+   * - ``spare_21``
+     - 2.48, 184.14 to 4.10, 186.57
+     - RVT
+   * - ``spare_22``
+     - 33.91, 1.08 to 36.72, 1.89
+     - RVT
+   * - ``spare_23``
+     - 52.54, 202.23 to 55.67, 203.04
+     - RVT
+   * - ``spare_24``
+     - 90.50, 1.08 to 93.64, 1.89
+     - RVT
+   * - ``spare_25``
+     - 125.44, 202.23 to 128.63, 203.04
+     - RVT
+   * - ``spare_26``
+     - 154.71, 1.08 to 157.57, 1.89
+     - RVT
+
+Using a spare in a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare instances and tie nets are dont_touch, which also refuses new connections, so a change first clears it on the instances and nets that it edits. The steps, in a session on the routed database without its fill:
+
+1. Choose the nearest group whose flavour suits the path. A gate on a path with little slack should be taken from an LVT or SLVT group where there is one within reach.
+2. Disconnect the inputs that the fix uses from their tie net and connect them to the logic's nets, and connect the output to the loads that change. Inputs that the function leaves unused stay tied, or move to the group's other tie net where the function needs the other level: a NAND2 used as an inverter has B moved to ``_tiehi``, and a NOR2 used as an inverter has B moved to ``_tielo``.
+3. A flop taken into service has its clock moved from ``_tielo`` to the clock tree's leaf net nearest the group, and its D to the logic. To keep full scan it is also stitched into a chain: SE goes to the scan enable net, and the flop is placed between two neighbouring flops of one chain by moving the downstream flop's SI to the spare's QN and giving the spare's SI the net that it left. SDFHx1 has only QN, so the chain's inversion count changes by one, and the chain lengths and inversions of the scan shift test must be written again from the new netlist.
+4. Destroy the wires of every net whose pins changed, route incrementally (global route between its start and end of an incremental session, then detailed routing), and run the released final stage.
+5. Tie cells stay in place even when a tie net loses its last load, so that the base layers are unchanged.
+
+For sign-off, the ``[frozen]`` table's ``except = ["spare_*"]`` already covers the spare cells, and a metal-only change can add ``base_layers`` to ``keep``. A spare flop put on the clock tree shows up as a change of the clock tree, which the same entry allows. The chain check leaves out only spare flops whose clock is still tied: a spare flop that has been clocked but not stitched fails it, as does any other flop outside every chain.
+
+A change inside the tile changes the tile's GDS and timing views but not its abstract, as long as no pin moves, and all eight tile instances take it.
 
 Hand-off contents
 -----------------

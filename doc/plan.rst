@@ -490,6 +490,198 @@ The ECO design differs from the released one as follows:
 * The tile's ECO configuration adds a small bench of its own (``bf_tile_lane_tb``, in eco/tb.patch) that checks the lane and reply outputs at the tile's pins. The top leaves the last column's lane outputs open, so a mutant of their register select survived the top's bench alone.
 * The model sets the bit when a clamped channel leaves, as it sets underrun and unpaired without their delay to the status register. ``make eco-sources`` checks that the patched model writes the released workload's stimulus and ring outputs byte for byte.
 
+ECO on the layout
+-----------------
+
+The change is made on release 1.4's routed databases, which the released scripts still build, so that what was closed stays closed and the change can be read cell by cell. ``make eco-start`` first checks that the rebuilt final DEF, netlist and GDS of both levels are release 1.4's, by the sha256 hashes in eco/start.sha256 that were taken from the release build. The ECO then runs as stages of its own in ``build/eco``: the tile's (``make eco-tile-stage``) and the top's (``make eco-top``), each followed by the released final stage, GDS streaming and, for the tile, the timing views. No released cell moves or is removed.
+
+Top
+~~~
+
+* The patched RTL is synthesized as the released top is (``make eco-synth-top``), and that netlist is the ECO's ``files.synth``.
+* The new logic reads the clamp decisions that the released saturators already make. ``flow/eco/saturation_patch.py`` finds, for each beam's I and Q, a net of the released netlist that carries the decision wherever the output stage is live, by simulating each output-register cone on biased random register states against the clamp condition computed from the registers. It proposes the taps; the sign-off's two equivalence checks of the ECO netlist against the patched RTL prove them.
+* A tap is read from a copy of the gate that drives it, placed beside that gate, so that the released net, which feeds a beam's 24 output registers with about 20 ps to spare, takes no new load. Where the net carries the complement of the decision and the kit has the complementary cell, the copy is that cell.
+* The flags, the event, the wire stages, the status bit and the bit's read are written as a small patch module on those taps and on the released registers that they read, and synthesized with the flow's libraries and constraints on the taps' late arrival (``make eco-patch-top``): 49 cells, 14 of them flops. Each flop takes its scan twin, the clock leaf and scan enable of the released register beside which it is placed (a flag beside its beam's output registers, the event beside ``underrun_event``, each wire stage beside the underrun stage of its rank, the bit beside ``underrun``), and joins that register's scan chain right after it. Resets and the live condition are tapped where their repeater trees pass nearest to each new register.
+* The ECO stage places the new cells in free sites, routes only the nets that the change touches, and routes again the released nets that the router pushed far round the new cells. A repair round then fixes slew and load on the new nets and setup and hold on the ends that missed them, with the released ECO's margins (10 ps for setup, 8 ps for hold); a released cell may only change its threshold flavour there, so that it keeps its place. Every change is listed in ``eco/eco_cells.rpt``.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells, so that a later fix can be made in the metal layers alone. A group is a small cluster of unused gates and scan flops with its own tie cells, placed in free sites of the routed layout without moving any cell. ``flow/eco/spares.tcl`` places the groups at either level, each level giving its own spacing, bound and places to avoid. The tile's ECO stage (``make eco-tile-stage``) and the top's ECO stage call it.
+
+Mix of a group
+^^^^^^^^^^^^^^
+
+We sized a group for the fixes that a metal-only change typically needs: a missing inversion, a gating or select term, a compare bit, a buffer for a long wire or a hold repair, and a register for a sticky flag or an extra pipeline stage. Every group holds the same 17 cells in one threshold flavour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - inputs tied
+     - output
+   * - ``sdf``
+     - SDFHx1
+     - 2
+     - low (CLK, D, SE, SI)
+     - QN open, never loaded
+   * - ``inv``
+     - INVx2
+     - 2
+     - high
+     - low
+   * - ``buf``
+     - BUFx2
+     - 1
+     - low
+     - low
+   * - ``nand2``
+     - NAND2x1
+     - 2
+     - low
+     - high
+   * - ``nor2``
+     - NOR2x1
+     - 2
+     - high
+     - low
+   * - ``aoi21``, ``aoi22``, ``oai22``
+     - AOI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - high
+     - low
+   * - ``oai21``
+     - OAI21x1
+     - 1
+     - low
+     - high
+   * - ``ao22``
+     - AO22x1
+     - 1
+     - high
+     - high
+   * - ``xor2``
+     - XOR2x2
+     - 1
+     - high
+     - low
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1, TIELOx1
+     - 1 each
+     - none
+     - the group's two tie nets
+
+* The kit has no 2:1 mux. AO22x1 with one of the group's inverters on the select stands in for it: A1 and A2 take the first input and the inverted select, B1 and B2 the second input and the select.
+* The flop is the scan flop of the chains, so that a flop taken into service can also be stitched into a chain.
+* The thin cells (``xp`` sizes) stay out, as they do in synthesis, because their crowded pins are hard for a later change to reach. XOR2x2 is used because it is smaller than XOR2x1 in this kit (0.160 against 0.175 um2).
+* Each gate's inputs sit at its least-leaking input state in the kit's typical Liberty. That state is the same in all three flavours but for XOR2x2 in SLVT, where both inputs low leak 0.5% less than both high. The flop's clock and scan enable are held low instead, so that it never loads.
+* The TIEHI net has 23 loads and the TIELO net 16, well inside the tie cells' 46 fF limit.
+* Outputs are left open. Every spare instance and both tie nets are dont_touch, and the cells are placed FIRM (FIXED in the DEF). No spare is on the clock tree.
+
+The top's flow leaves spare flops free of dont_touch until the clock tree is built, because a dont_touch flop stops the tree builder. Here the tree is already built and nothing after the spares builds it again, so the flops are dont_touch like the rest. The final stage's ``global_connect`` and filler placement run on them without complaint.
+
+Spacing and count
+^^^^^^^^^^^^^^^^^
+
+The core is cut into bins of the level's pitch, and every bin whose logic holds at least 200 cells gets one group near the centre of that logic. Within the search distance of that centre (2 um by default), the group goes where the rows have the most free sites in a 6 x 6 um window, since free sites mean fewer pins and wires to pass. Its cells take the nearest legal sites, tie cells first, within 8 um of its centre, or up to 24 um where the rows are full. Groups are then added for the cells that still lie beyond the bound, until every standard cell's centre lies within the bound of every cell of its nearest group, as a Manhattan distance. The script stops with an error if it cannot reach the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pitch (um)
+     - groups
+     - bound (um)
+     - farthest cell (um)
+     - kept free
+   * - tile
+     - 18 x 19 (3 x 5 bins)
+     - 15
+     - 25
+     - 24.52
+     - the released global route's tightest place and 2 um around it
+   * - top
+     - 30 x 30
+     - 27 (21 in bins, 6 for the edge strips)
+     - 50
+     - 49.60
+     - three boxes in the band and the mid channel's east end
+
+At the tile, the bound is set by the corners of the die. We tried three spacings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pitch (um)
+     - groups
+     - area (um2)
+     - farthest cell (um)
+   * - 27 x 24
+     - 8
+     - 17.379
+     - 29.70
+   * - 18 x 24
+     - 12
+     - 26.069
+     - 28.19
+   * - 18 x 19
+     - 15
+     - 32.586
+     - 24.52
+
+We took fifteen groups, the fewest that keep every cell within 25 um of a whole group. By the kit's wire values, 25 um of signal wire is 0.81 kohm and 4.3 fF, or 1.7 ps of wire delay. The tile's route has no overflow, and its tightest place, (6.8, 85.5) to (9.1, 87.8) um at 82% of what detailed routing can fill, is kept free of spares with a 2 um margin.
+
+The top's logic lies in the channel between the two rows of tiles, the west column, the band between the SRAM rows, and one-row strips along the north and south edges. The strips lie about 100 um from the channel, so they need groups of their own at any smaller bound. The top's settings stand in its ECO stage. Three boxes stay free of spares there: the saturators of the band, the last column's adder where it meets them, and the mid channel's east end, where the released global route is fullest. A first placement put two groups among the saturators, and the router's detours round them cost the ring output registers 170 ps (runs/eco-saturation.rst).
+
+Flavour
+^^^^^^^
+
+A group takes the flavour that covers the most cell area within 3 um of its centre. A spare that is taken into a fix joins the paths around it, which synthesis and repair made LVT or SLVT where they needed the speed, and a metal-only change cannot change a cell's flavour later. Where RVT dominates, as in the tile's south half and almost all of the top, the group stays RVT. The cost is leakage: a group leaks 2.3 nW in RVT, 22 nW in LVT and 220 nW in SLVT at the typical corner with its inputs tied, by the kit's Liberty. At the tile, eight groups are RVT, four LVT and three SLVT, about 0.8 uW together, and sign-off's leakage rose from 89.7 to 90.2 uW.
+
+Area and utilization
+^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - spare cells
+     - area (um2)
+     - share of cell area
+     - utilization before
+     - utilization after
+   * - tile
+     - 255
+     - 32.586
+     - 0.88%
+     - 72.70%
+     - 73.33%
+   * - top
+     - 459
+     - 58.655
+     - 1.50%
+     - 65.76%
+     - 66.72%
+
+Utilization is cells and taps over the core at the tile, and over the core less the macros and their halos (6,076.6 um2) at the top, as each level's summary gives it. The tile's band of 72 +/- 2% left about 65 um2, and the spares take half of it, so that a later change with new cells still fits in the band.
+
+The figures are the ECO stages' reports (``spares.rpt``) of the trial build of the ECO on a clean rebuild of a137014 at 8 threads, whose start equals release 1.4 byte for byte (runs/eco-saturation.rst); the release run's own figures are in runs/release-1.5.rst. At the top, utilization before the spares counts the change's cells already.
+
+Frozen
+~~~~~~
+
+Each ECO configuration names its start and what must not change.
+
+* Tile: ports, pins, pin order, outline, placement, clock tree and logic are kept. The spare cells are listed as exceptions, since they are new cells whose outputs load nothing.
+* Top: ports, pins, pin order, outline, placement and clock tree are kept, with the change's 14 registers as exceptions of the clock tree, of which they are new sinks. Logic and netlist cannot be kept: bit 3 of the read-data register gets a new input, and so does the scan input of each register that a new flop now precedes in its chain.
+
+Utilization with the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's top came to 65.6% against the 66% of its floorplan, 0.3 points below the 65.9% that the 12% growth predicts, because its last repairs changed only the cells of failing paths. The change's cells add 0.1 point (about 8 um^2 with the tap copies), and the spare groups 1.0 point (58.7 um^2), so the ECO top comes to 66.7%. The tile goes from 72.7% to 73.3%, inside its band of 72 +/- 2%, with its spares alone.
+
 Change from the first plan
 --------------------------
 

@@ -666,3 +666,53 @@ One row per run that decided something; each has a record beside this table. Sla
      - 131 (top)
      - 0
      - 3,696 / 3,890
+   * - eco-saturation, clean rebuild of the release (start check)
+     - both
+     - a137014
+     - final DEF, netlist and GDS of both levels equal release 1.4's by sha256
+     - +17.3 / +10.3 (flow)
+     - 0
+     - +8.0 / +8.2 (flow)
+     - 131 (top)
+     - 0
+     - 3,696 / 3,890
+   * - eco-saturation, taps on the released nets, one reset tap
+     - top
+     - 06928e3 (working tree)
+     - ECO stage; wire stages' reset over 130 um
+     - -341.8 (flow)
+     - -5,332
+     - +8.0
+     - n/r
+     - 1
+     - 3,897.6
+   * - eco-saturation, copies of the tap gates, local taps, repair round
+     - top
+     - 06928e3 (working tree)
+     - ECO stage, no spares; two released cells swapped to SLVT
+     - +10.3 (flow)
+     - 0
+     - +8.2
+     - n/r
+     - 0
+     - n/r
+   * - eco-saturation, spare groups, detours not yet rerouted
+     - top
+     - 5380b8b (working tree)
+     - ECO stage; released adder wires 73 to 265 um, 45 released cells resized, 9 moved
+     - -165.1 (flow)
+     - -4,231
+     - +8.3
+     - n/r
+     - 0
+     - n/r
+   * - eco-saturation, detours rerouted, footprints kept (committed ECO stage)
+     - both
+     - f7d28bf
+     - ECO, final stage and GDS at both levels; one released inverter swapped to SLVT
+     - +17.3 / +10.2 (flow)
+     - 0
+     - +8.0 / +8.3 (flow)
+     - n/r
+     - 0
+     - 3,729.0 / 3,959.8
