@@ -17,8 +17,8 @@ gds = "build/eco/essence_bf/final/essence_bf.gds"
 start = "build/essence_bf/final/essence_bf.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_ring_output.overflow_flag*", "u_ring_output.saturation_event*", "u_control_pipe.saturated_stage*",
-  "u_register_port.saturated*"]
-reason = "the change's registers are new sinks of the clock tree"
+  "u_register_port.saturated*", "spare_*"]
+reason = "the change's registers are new sinks of the clock tree; the spare flops are new cells whose clock pins are tied low, which the clock-tree comparison counts as sinks"
 
 [power]
 from_ns = 2243.631
