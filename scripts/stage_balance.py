@@ -38,7 +38,7 @@ RANKS = [
     ("top",  r"u_column_2\.sum_",                                  r".*",      "R7->R8"),
     ("top",  r"u_column_3\.sum_",                                  r".*",      "R8->R9"),
     ("top",  r"u_control_pipe\.(valid|channel)_rank\[(?P<rank>[2-9])\]", r".*", "control rank"),
-    ("top",  r"u_control_pipe\.(upstream_enable|underrun|unpaired)_stage", r".*", "control wires"),
+    ("top",  r"u_control_pipe\.(upstream_enable|underrun|unpaired|saturated)_stage", r".*", "control wires"),
     ("top",  r"u_ring_buffer\.g_bank\[\d\]\.u_ring_bank\.u_sram",  r"wd_in.*", "ring input"),
     ("top",  r"u_ring_buffer\.g_bank\[\d\]\.u_ring_bank\.u_sram",  r".*",      "R7->R8"),  # SRAM inputs are R8
     ("top",  r"u_ring_buffer\.(read_grant|write_grant|bank_enable|bank_address)\b", r".*", "R6->R7"),  # SRAM port registers
