@@ -97,11 +97,17 @@ scan-chains-fault: $(SCAN_CELLS)
 # sign-off of both ECO levels and the same measurements on the ECO's layouts. Every step runs, and
 # the target fails at the end if one failed. It stays outside CI.
 .PHONY: signoff signoff-top
-SIGNOFF_STEPS = signoff-tile signoff-top equiv-tile equiv-top handoff reports scan-shift-tile scan-shift-top check-floorplan \
+SIGNOFF_STEPS = signoff-tile signoff-top equiv-tile equiv-top handoff-released reports scan-shift-tile scan-shift-top check-floorplan \
   power-full-rate equiv-top-fault-sim timing-correlation signoff-eco-tile signoff-eco-top eco-reports
 
 signoff-top: $(TOP_DIR)/final/essence_bf.gds $(TOP_DIR)/final/essence_bf.v $(foreach corner,ss ff tt,$(TILE_DIR)/views/bf_tile.$(corner).lib)
 	signoff run signoff/essence_bf.toml --out $(BUILD)/signoff/essence_bf -j $(THREADS)
+
+# The integration notes describe the ECO design, and its hand-off (make eco-handoff) checks them
+# against its views. The released hand-off is built and read back as before, but for the notes.
+.PHONY: handoff-released
+handoff-released:
+	$(MAKE) --no-print-directory handoff HANDOFF_CHECKS="check-handoff-timing check-handoff-abstract"
 
 signoff:
 	rm -rf $(BUILD)/*

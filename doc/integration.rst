@@ -162,28 +162,28 @@ The timing views give the insertion delay of ``clk`` as its clock-tree arcs (ear
      - reference arrival, early (ps)
      - reference arrival, late (ps)
    * - SS
-     - 291.9
-     - 352.0
-     - 340.7
-     - 352.7
-     - 316.1
-     - 362.7
+     - 293.0
+     - 353.3
+     - 341.9
+     - 353.9
+     - 316.8
+     - 364.5
    * - TT
-     - 234.8
-     - 281.6
-     - 253.9
-     - 262.1
-     - 250.5
-     - 286.5
+     - 236.0
+     - 282.6
+     - 255.0
+     - 263.2
+     - 251.6
+     - 287.7
    * - FF
-     - 195.4
-     - 245.4
-     - 207.8
-     - 214.0
-     - 217.2
-     - 247.3
+     - 196.5
+     - 246.3
+     - 208.8
+     - 215.0
+     - 218.1
+     - 248.3
 
-The tiles' own trees hang below the top's tree, and the views count them in.
+The tiles' own trees hang below the top's tree, and the views count them in. The ECO design's figures are about 1 ps later than release 1.4's (SS insertion 291.9 and 352.0 ps there), since the change's 14 registers hang on the top's leaves and the tile's views moved by up to 0.5 ps.
 
 AXI4-Lite clock
 ~~~~~~~~~~~~~~~
