@@ -16,7 +16,7 @@ from report_lines import Report  # noqa: E402
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 PARTS = ("internal", "switching", "leakage")
 RUN_FIGURES = ("setup_slack_ns", "hold_slack_ns", "placed_cells", "cell_area_um2", "utilisation_pct")
-KINDS = ("clock tree", "registers", "clock gates", "repair", "logic", "macros", "tiles", "physical")
+KINDS = ("clock tree", "registers", "clock gates", "repair", "logic", "spare", "macros", "tiles", "physical")
 TOLERANCE_MW = 0.01
 
 # CELL CLASSES
@@ -39,6 +39,10 @@ REPAIR = re.compile(r"^(hold|rebuffer|input|output|load_slew|split|wire)\d+$|slo
 SYNTHESIZED = re.compile(r"^_\d+_$")
 # Logic that the timing repair rebuilt in place of synthesized cones.
 REMAPPED = re.compile(r"^remap\d+$")
+# The ECO's cells: the change's gates, the copies of the clamp gates and the inverters of its local
+# taps (its registers keep their RTL names), and the spare-cell groups with their tie cells.
+CHANGE = re.compile(r"^eco_saturation_")
+SPARE = re.compile(r"^spare_\d+_")
 INDEXED = re.compile(r"^(.+?)(\[\d+\]|_\d+)$")
 
 
@@ -192,6 +196,10 @@ def classify(name, cell, levels):
         return None
     if PHYSICAL.match(cell):
         return "physical"
+    if SPARE.match(name):
+        return "spare"
+    if CHANGE.match(name):
+        return "logic"
     if GATE.match(cell):
         return "clock gates"
     if REGISTER.match(cell):
