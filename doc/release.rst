@@ -1,3 +1,104 @@
+Release 1.5
+===========
+
+Release 1.5 of Essence-BF adds the sticky status bit ``saturated`` of *Essence-BF change request:
+saturation status* as an ECO on release 1.4's routed layouts, and groups of spare cells at both
+levels. The released RTL, testbench and scripts stay as they were: ``make`` rebuilds release 1.4's
+databases, checks them against release 1.4's hashes, and applies the change as patches to a copy
+of the sources and as ECO stages on those databases. Its layouts, the sign-off runs of the four
+configurations, the equivalence proofs, the hand-off views, the project's own reports and the scan
+shift simulations come from one run of ``make signoff`` on a clean checkout of commit 8776d19, with
+an empty build folder and 8 threads (runs/release-1.5.rst). @@RELEASERUN@@ The commits after it
+change only documents, pictures and the run records. Release 1.4 (commit 7d0e9df) is the previous
+release.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - sign-off verdict
+     - power over the stream (ceiling)
+     - static drop (limit)
+   * - ``bf_tile`` (release 1.4, rebuilt)
+     - @@V_TILE@@
+     - 15.89 mW (16.5 mW)
+     - 0.66% (1.0%)
+   * - ``essence_bf`` (release 1.4, rebuilt)
+     - @@V_TOP@@
+     - 205.46 mW (210.0 mW)
+     - VDD 1.56%, VSS 1.45% (2.0%)
+   * - ``bf_tile_eco``
+     - @@V_TILE_ECO@@
+     - 15.89 mW (16.5 mW)
+     - 0.66% (1.0%)
+   * - ``essence_bf_eco``
+     - @@V_TOP_ECO@@
+     - 205.57 mW (210.0 mW)
+     - VDD 1.56%, VSS 1.46% (2.0%)
+
+The ECO top's setup is +8.7 ps at SS and its hold +8.3 ps at FF; the ECO tile's are those of the
+released tile, +18.4 and +8.0 ps.
+
+Changes since release 1.4
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - status register, bit 3
+     - reads 0
+     - ``saturated``, sticky, write 1 to clear, set 6 core clock edges after the output edge of a
+       channel with a clamped sum
+   * - top cells (spare, change), cell area, utilization
+     - 26,041, 3,890.1 um^2, 65.6%
+     - 26,580 (459, 80), 3,959.8 um^2, 66.7%
+   * - tile cells (spare), cell area, utilization
+     - 26,796, 3,696.4 um^2, 72.7%
+     - 27,051 (255), 3,729.0 um^2, 73.3%
+   * - top setup / hold at sign-off
+     - +9.3 / +8.2 ps
+     - +8.7 / +8.3 ps
+   * - top power over the stream
+     - 205.46 mW
+     - 205.57 mW
+   * - top's global route overflow
+     - 131 tracks in 91 places
+     - 131 tracks in 91 places (the ECO's last incremental route)
+
+* The change: eco/rtl.patch adds a flag register beside each beam's saturators, loaded at the
+  output edge, their OR one edge later, four registers on the control pipe's wire stages west, and
+  the status bit in the register port (*Essence-BF plan*, section Saturation status; *Essence-BF
+  interface*, section Status). eco/tb.patch models the bit in the bench's reference, so every status
+  read checks it, and adds eight named directed tests to the saturation run; eco/model.patch
+  models it in the reference model. ``make eco-sources`` applies them to a copy and checks that the
+  workload's stimulus and ring outputs stay byte for byte.
+* The ECO at the top reads each beam's clamp decision from the released saturators, through copies
+  of the gates that make it, and adds 80 cells: the patch's 49, 21 copies, 9 inverters of local
+  taps and one buffer. No released cell moved or was removed; one released inverter took SLVT
+  (*Essence-BF plan*, section ECO on the layout; runs/eco-saturation.rst).
+* Spare cells: 15 groups of 17 cells in the tile (32.6 um^2) and 27 at the top (58.7 um^2), every
+  cell within 25 um and 50 um of a group. The integration notes list them and how a metal-only
+  change uses them.
+* ``make timing-correlation`` compares the flow's timing with the sign-off's on each level's 20 worst
+  ends; the integration notes' clock table comes from the ECO top's views, about 1 ps later than
+  release 1.4's.
+
+Open items
+----------
+
+* Global routing of the top ends with 131 tracks of overflow in 91 places, in release 1.4's route
+  and the ECO's alike, which the detailed router clears.
+* The top's equivalence fault case is not decided by the checker (exit 2), a tool limit; the
+  simulation stands in.
+* The SRAM's timing and power rest on its typical-only view, so those figures are estimates
+  (README, section Known weaknesses).
+
 Release 1.4
 ===========
 

@@ -675,4 +675,31 @@ The comparison is now a make target, ``make timing-correlation``, and ``make eco
 
 The target fails when a report is missing, lacks its section or holds a line that it cannot read, when an end of the sign-off's list is not timed by the flow's session, and when the session does not repeat the stage summary. The differences themselves are listed and not held to a limit. ``make timing-correlation-fault`` shows it failing on a sign-off end list without its hold rows and on a flow session without its setup ends.
 
-The release 1.5 run of the target will be recorded here.
+Release 1.5
+-----------
+
+The target ran in the release 1.5 run (``make signoff`` of 8776d19, runs/release-1.5.rst) on the rebuilt release 1.4 layouts and, as ``make eco-timing-correlation``, on the ECO layouts. Largest and mean difference, flow less sign-off, on the 20 worst ends at sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - comparison
+     - release 1.4 layouts
+     - ECO layouts
+   * - tile, hold at FF (func and shift)
+     - +0.05 / +0.01 ps
+     - +0.05 / +0.01 ps
+   * - tile, setup at SS (func and shift)
+     - -1.23 / -0.27 ps
+     - -1.23 / -0.27 ps
+   * - top, hold at FF (func and shift)
+     - -0.04 / -0.00 ps
+     - -0.04 / -0.01 ps
+   * - top, setup at SS, func
+     - +2.66 / +1.39 ps
+     - +3.20 / +2.15 ps
+   * - top, setup at SS, shift
+     - -0.38 / -0.32 ps
+     - -0.38 / -0.32 ps
+
+Hold agrees within 0.05 ps at both levels, so the hold margins of the flow mean what they say at sign-off. The top's functional setup reads up to 3.2 ps better in the flow than at sign-off on the ring input registers, which the agreement within 1.6 ps of release 1.3's comparison (above) no longer covers: the flow's setup figures of the top are to be taken 3 ps short. The ECO top's figures are those of the trial build of the same commit on a clean rebuild (runs/eco-saturation.rst); the release run's reports are checked against them in runs/release-1.5.rst.
