@@ -1,7 +1,7 @@
 Essence-BF design review
 ========================
 
-The plan was reviewed against the specification's targets by working concrete cases through it, and each fault found was fixed in the plan. Rows 1 to 17 are the faults found in the first plan. Rows 18 to 22 are the cases worked through the change that passes the lane through the tiles. Rows 23 to 26 are faults that the testbench, the top's first placement and its floorplan found after the first synthesis. Where a later change altered a first fix, the row gives the fix as it now stands.
+The plan was reviewed against the specification's targets by working concrete cases through it, and each fault found was fixed in the plan. Rows 1 to 17 are the faults found in the first plan. Rows 18 to 22 are the cases worked through the change that passes the lane through the tiles. Rows 23 to 26 are faults that the testbench, the top's first placement and its floorplan found after the first synthesis. Rows 28 to 31 are the case worked through the saturation status change and the findings of the review of release 1.4. Where a later change altered a first fix, the row gives the fix as it now stands.
 
 "Bench" names a run of the top-level testbench (``bench run test=NAME``). The floorplan target script runs as ``make check-floorplan``, the four-state reset simulation as ``make four-state-reset`` and the scan shift simulation as ``make scan-shift-tile``. Global-route congestion is reported by the top's route stage, and the first synthesis is recorded in runs/first-synthesis.rst.
 
@@ -149,3 +149,23 @@ The plan was reviewed against the specification's targets by working concrete ca
      - serious
      - No crosstalk buffers, four rows of cuts in every M5 to M8 stack, and a mid channel of 36 rows that puts the north tiles' M4 pins on the tracks.
      - top route with no router violation (runs/top-route.rst)
+   * - 28
+     - The status bit's change request was worked through the released layout: a flag computed from a second set of adders, or read from the output registers' values, either adds about 1,000 cells on the critical output paths or cannot tell a clamped sum from one exactly at 2^23 - 1 or -2^23.
+     - serious
+     - The flags read the released saturators' clamp decisions through copies of the gates that make them, and the OR, the wire stages and the bit follow on registers (6 edges, 8 allowed).
+     - bench run test=saturation (saturated_limits and saturated_edge), both equivalence checks of the ECO top, runs/eco-saturation.rst
+   * - 29
+     - The timing correlation and the drop trials of release 1.4 ran from scratch scripts outside the repository, so the figures behind the hold margin could not be repeated.
+     - minor
+     - The comparison is a make target with a fault case, run on the released and the ECO layouts.
+     - make timing-correlation, make eco-timing-correlation (runs/timing-correlation.rst)
+   * - 30
+     - The README listed the SRAM's typical-only view as a pending item, which signoff/pending did not hold.
+     - minor
+     - It is a listed weakness under its own heading, since no check fails on it.
+     - README, section Known weaknesses
+   * - 31
+     - The top's utilization of 65.6% stood against the plan's 66% without a word on where it lands after the ECO.
+     - minor
+     - The plan gives it: 66.7% with the change's cells and the spare groups.
+     - floorplan target script on the ECO top (make eco-check-floorplan), plan section Utilization with the ECO
