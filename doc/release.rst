@@ -8,7 +8,7 @@ databases, checks them against release 1.4's hashes, and applies the change as p
 of the sources and as ECO stages on those databases. Its layouts, the sign-off runs of the four
 configurations, the equivalence proofs, the hand-off views, the project's own reports and the scan
 shift simulations come from one run of ``make signoff`` on a clean checkout of commit 8776d19, with
-an empty build folder and 8 threads (runs/release-1.5.rst). @@RELEASERUN@@ The commits after it
+an empty build folder and 8 threads (runs/release-1.5.rst). All four configurations give SIGNOFF PASS in it, and ``signoff run --release`` passes for ``bf_tile``, ``essence_bf`` and ``bf_tile_eco`` (runs/release-1.5.rst says what was still running when it was written). The commits after it
 change only documents, pictures and the run records. Release 1.4 (commit 7d0e9df) is the previous
 release.
 
@@ -23,19 +23,19 @@ Verdicts
      - power over the stream (ceiling)
      - static drop (limit)
    * - ``bf_tile`` (release 1.4, rebuilt)
-     - @@V_TILE@@
+     - SIGNOFF PASS, 28 checks
      - 15.89 mW (16.5 mW)
      - 0.66% (1.0%)
    * - ``essence_bf`` (release 1.4, rebuilt)
-     - @@V_TOP@@
+     - SIGNOFF PASS, 30 checks
      - 205.46 mW (210.0 mW)
      - VDD 1.56%, VSS 1.45% (2.0%)
    * - ``bf_tile_eco``
-     - @@V_TILE_ECO@@
+     - SIGNOFF PASS, 29 checks
      - 15.89 mW (16.5 mW)
      - 0.66% (1.0%)
    * - ``essence_bf_eco``
-     - @@V_TOP_ECO@@
+     - SIGNOFF PASS, 31 checks
      - 205.57 mW (210.0 mW)
      - VDD 1.56%, VSS 1.46% (2.0%)
 

@@ -716,3 +716,13 @@ One row per run that decided something; each has a record beside this table. Sla
      - n/r
      - 0
      - 3,729.0 / 3,959.8
+   * - release-1.5, make signoff from a clean checkout (release 1.4 rebuilt, then the ECO)
+     - both
+     - 8776d19
+     - sign-off of bf_tile, essence_bf, bf_tile_eco and essence_bf_eco; all four SIGNOFF PASS; start hashes equal release 1.4
+     - +18.4 / +8.7 (ECO)
+     - 0
+     - +8.0 / +8.3 (ECO)
+     - 131 (top, ECO)
+     - 0
+     - 3,729 / 3,960 (ECO)
