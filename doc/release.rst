@@ -8,7 +8,7 @@ databases, checks them against release 1.4's hashes, and applies the change as p
 of the sources and as ECO stages on those databases. Its layouts, the sign-off runs of the four
 configurations, the equivalence proofs, the hand-off views, the project's own reports and the scan
 shift simulations come from one run of ``make signoff`` on a clean checkout of commit 8776d19, with
-an empty build folder and 8 threads (runs/release-1.5.rst). All four configurations give SIGNOFF PASS in it, and ``signoff run --release`` passes for ``bf_tile``, ``essence_bf`` and ``bf_tile_eco`` (runs/release-1.5.rst says what was still running when it was written). The commits after it
+an empty build folder and 8 threads (runs/release-1.5.rst). It ended with exit 0 after 185 minutes, all four configurations giving SIGNOFF PASS, and ``signoff run --release`` passes for ``bf_tile``, ``essence_bf`` and ``bf_tile_eco`` and ``essence_bf_eco``. The commits after it
 change only documents, pictures and the run records. Release 1.4 (commit 7d0e9df) is the previous
 release.
 

@@ -3,7 +3,7 @@ Release 1.5
 
 Release 1.5 is the commit that adds this record. Its layouts and views come from ``make signoff
 THREADS=8`` on a clean checkout of commit 8776d19, with an empty build folder and an empty HOME, on
-the 15-core machine, beside the lock. It gave SIGNOFF PASS for all four configurations, with the lock compared and the record within its bounds, and every project script that had run by 10:25 passed; the ECO's hand-off and its read-back, the run's last step, were then still running. ``signoff run --release`` on that build gave SIGNOFF PASS for ``bf_tile`` (28 checks), ``essence_bf`` (30) and ``bf_tile_eco`` (29); the one of ``essence_bf_eco`` was still running. The commits after 8776d19 change only documents, the
+the 15-core machine, beside the lock. It ended with exit 0 after 185 minutes: every step passed, and all four configurations gave SIGNOFF PASS, with the lock compared and the record within its bounds. ``signoff run --release`` on that build gave SIGNOFF PASS for ``bf_tile`` (28 checks), ``essence_bf`` (30) and ``bf_tile_eco`` (29) and ``essence_bf_eco`` (31). Two CI rehearsals (``.ci/run`` on a clean clone with an empty HOME) ended with exit 0: of 99f6ca9 after 45 minutes and of d9ba146, the last commit that changed a script, after 42 minutes. The commits after 8776d19 change only documents, the
 pictures and the run records.
 
 The run rebuilt release 1.4 from its unchanged RTL and scripts, and ``make eco-start`` found the
@@ -137,7 +137,7 @@ latency (10 cycles on every beam and part), stage balance (23.5 ps, every end ra
 (16 items), SLVT share (25.1% and 9.9%), four-state reset of the patched RTL, clock report (top
 skew 31.0 ps), stacked drop (1.06%), power reports of both levels (spare cells 0.000 mW), hold
 audit (tile 335 buffers, 26 on ends that meet hold without them, all with a reason; top 767 and
-72), power window over the patched bench's stream, power at full rate (204.27 mW, 11 items), scan shift of both ECO levels, the floorplan check (66.7% at the top) and the timing correlation (top setup up to 3.2 ps optimistic in the flow, hold within 0.05 ps). The ECO's hand-off was still being built and read back when this record was written.
+72), power window over the patched bench's stream, power at full rate (204.27 mW, 11 items), scan shift of both ECO levels, the floorplan check (66.7% at the top) and the timing correlation (top setup up to 3.2 ps optimistic in the flow, hold within 0.05 ps). The ECO's hand-off was built and read back in full: view timing against flat timing, the stand-alone constraints, both abstracts against their GDS, the integration notes against the views (5 items) and the contents.
 
 What was not run
 ----------------

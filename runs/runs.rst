@@ -719,7 +719,7 @@ One row per run that decided something; each has a record beside this table. Sla
    * - release-1.5, make signoff from a clean checkout (release 1.4 rebuilt, then the ECO)
      - both
      - 8776d19
-     - sign-off of bf_tile, essence_bf, bf_tile_eco and essence_bf_eco; all four SIGNOFF PASS; start hashes equal release 1.4
+     - sign-off of bf_tile, essence_bf, bf_tile_eco and essence_bf_eco; all four SIGNOFF PASS and --release PASS; start hashes equal release 1.4; make signoff exit 0 after 185 minutes
      - +18.4 / +8.7 (ECO)
      - 0
      - +8.0 / +8.3 (ECO)
