@@ -139,6 +139,11 @@ skew 31.0 ps), stacked drop (1.06%), power reports of both levels (spare cells 0
 audit (tile 335 buffers, 26 on ends that meet hold without them, all with a reason; top 767 and
 72), power window over the patched bench's stream, power at full rate (204.27 mW, 11 items), scan shift of both ECO levels, the floorplan check (66.7% at the top) and the timing correlation (top setup up to 3.2 ps optimistic in the flow, hold within 0.05 ps). The ECO's hand-off was built and read back in full: view timing against flat timing, the stand-alone constraints, both abstracts against their GDS, the integration notes against the views (5 items) and the contents.
 
+Scan chains
+-----------
+
+The ECO top's 14 new flops joined the chains of the registers beside them: the top's 16 chains hold 33,240 flops of both levels (release 1.4: 33,226), 2,075 to 2,082 flops each, within 0.3% of the longest, and both shift simulations pass. The chain check leaves out 30 spare flops in each tile view and 294 in the top's netlist of both levels (8 x 30 in the tiles and 54 in the top), unclocked and tied.
+
 What was not run
 ----------------
 
