@@ -436,7 +436,12 @@ Control, 0x800
      - RW
      - 0
      - frame starts advance the active registers but leave pending writes waiting
-   * - 31:2
+   * - 2
+     - ``saturation_mask``
+     - RW
+     - 0
+     - saturation events do not set status bit 3 (see Status)
+   * - 31:3
      -
      - RO
      - 0
@@ -481,7 +486,9 @@ Status, 0x804
 
 Apply_waiting is set one edge after a tracking write with a nonzero strobe enters. It is cleared one edge after the capture edge of a valid frame start with ``apply_hold`` = 0, unless such a write enters at that capture edge.
 
-Saturated is set by every valid channel that leaves on the ring output with at least one clamped sum. A sum is clamped when the value before sat24, upstream term included where ``upstream_enable`` adds it, lies above 2^23-1 or below -2^23. One beam's I or Q is enough. A sum of exactly 2^23-1 or -2^23 does not set the bit. The event of the channel captured at edge t is taken at its output edge t+9 and sets the bit at edge t+15, 6 edges after the output edge. A status read executed at edge t+15 returns the value before it, and the bit is set all the same. A beat with ``ring_out_valid`` = 0 never sets the bit, whatever the output stage holds on it. That includes idle beats after a clamped channel, on which the sums and the upstream term of that channel are still held. Every event counts, on either phase of ``axi_clk`` and on consecutive edges alike.
+While ``saturation_mask`` is 0, saturated is set by every valid channel that leaves on the ring output with at least one clamped sum. A sum is clamped when the value before sat24, upstream term included where ``upstream_enable`` adds it, lies above 2^23-1 or below -2^23. One beam's I or Q is enough. A sum of exactly 2^23-1 or -2^23 does not set the bit. The event of the channel captured at edge t is taken at its output edge t+9 and sets the bit at edge t+15, 6 edges after the output edge. A status read executed at edge t+15 returns the value before it, and the bit is set all the same. A beat with ``ring_out_valid`` = 0 never sets the bit, whatever the output stage holds on it. That includes idle beats after a clamped channel, on which the sums and the upstream term of that channel are still held. Every event counts, on either phase of ``axi_clk`` and on consecutive edges alike.
+
+``saturation_mask`` acts where the event reaches the bit. An event that arrives while the mask register holds 1 does not set the bit, and it is dropped, not held, so clearing the mask later never sets the bit for it. The channel that leaves at edge O is therefore judged by the mask held before edge O+6. With the mask register changing at edge E, a channel that leaves at edge E-6 or earlier is judged by the old value, and one that leaves at E-5 or later by the new one. After a set at E the last channel whose clamp still sets the bit leaves at E-6, and after a clear at E the first channel whose clamp sets it again leaves at E-5. Setting or clearing the mask never changes the bit itself. A set bit stays set whatever the mask until it is cleared as below, and a clear at the edge at which a masked event arrives takes effect.
 
 A sticky bit is cleared by writing 1 to it, and bits written 0 are left as they are. If an event reaches the bit at the same edge as the clear, it stays set. Note that underrun and unpaired reach the status register 5 edges after the event (see Ring buffer), and saturated 6 edges after the output edge, so an event shortly before a clear can set the bit again after it.
 
@@ -508,7 +515,7 @@ So a write and a read presented in the same cycle are served write first, and a 
 The core latches a transfer accepted at ``axi_clk`` edge A at the ``clk`` edge A+1 and executes it at A+2:
 
 * A tracking write or read enters beside the channel captured at edge A+2. Tile c writes the shadow, or puts it on its reply, at A+3+c.
-* A control or status write takes effect at edge A+2. A channel captured at A+3 or later carries the new ``apply_hold``, and a channel leaving at A+7 or later uses the new ``upstream_enable``.
+* A control or status write takes effect at edge A+2. A channel captured at A+3 or later carries the new ``apply_hold``, a channel leaving at A+7 or later uses the new ``upstream_enable``, and a channel leaving at A-3 or later is judged by the new ``saturation_mask`` (see Status).
 * A control or status read returns the value held before edge A+2.
 
 The response is held until its handshake. Its valid rises at edge A+4 for a write, for a read of control or status and for an unmapped address. A tracking read of column c (antenna mod 4) reaches the core at A+4+2c, and ``s_axi_rvalid`` rises at A+6+2c. The slave takes its next transfer only after the response handshake.
@@ -742,7 +749,12 @@ In shift mode ``test_mode`` is 1 and ``scan_en`` is 1, and ``clk`` runs at 5 ns.
 
 While ``scan_en`` is 1 the sticky status bits (underrun, unpaired and saturated) have no defined value. After scan the next ``rst_n`` defines them again.
 
+Changes from release 1.5
+------------------------
+
+This interface describes the design with the change of *Essence-BF change request: saturation mask*, made in the metal and via layers on the release 1.5 layout. It differs from release 1.5 in control bit 2 alone. In release 1.5 that bit reads 0 and writing it has no effect, the read-as-0 field of the control register is bits 31:2, and every clamped channel sets ``saturated``. Everything else, the event delay of ``saturated`` included, is as in release 1.5.
+
 Changes from release 1.4
 ------------------------
 
-This interface describes the design with the change of *Essence-BF change request: saturation status*, made as an ECO on the release 1.4 layout. It differs from release 1.4 in status bit 3 alone. In release 1.4 that bit reads 0 and nothing sets it, and the read-as-0 field of the status register is bits 31:3. The ports, the ring output's data, channel and valid, the latency, the other registers and bits and their timing, and the behaviour in reset and in scan are those of release 1.4.
+Release 1.5 carries the change of *Essence-BF change request: saturation status*, made as an ECO on the release 1.4 layout. It differs from release 1.4 in status bit 3 alone. In release 1.4 that bit reads 0 and nothing sets it, and the read-as-0 field of the status register is bits 31:3. The ports, the ring output's data, channel and valid, the latency, the other registers and bits and their timing, and the behaviour in reset and in scan are those of release 1.4.

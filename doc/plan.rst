@@ -470,6 +470,8 @@ Each change reran the model, the testbench, coverage, the mutants and both equiv
 
 Release 1.4 is frozen, and its RTL, testbench, model and workload files stay as released, so the release build still makes its databases. The one change since is the sticky status bit ``saturated`` of *Essence-BF change request: saturation status*, and that request is the reason for the patched RTL in eco/. The change is made as an ECO. eco/rtl.patch holds the RTL change, eco/tb.patch and eco/model.patch the testbench's and the model's, and ``make eco-sources`` applies all three with ``patch -p1`` to a copy of rtl/, tb/, model/ and the test cases in the build folder. The ECO's design configurations point at that copy.
 
+Release 1.5 is frozen in the same way, and its three patches stay as released. The control bit ``saturation_mask`` of *Essence-BF change request: saturation mask* is the reason for three more, eco/mask_rtl.patch, eco/mask_tb.patch and eco/mask_model.patch. ``make metal-eco-sources`` applies them after release 1.5's patches to a second copy in the build folder, and the metal-only ECO's design configuration points at that copy.
+
 Saturation status
 -----------------
 
@@ -489,6 +491,17 @@ The ECO design differs from the released one as follows:
 * The testbench's reference models the bit with a delay of 6 edges, so every status read checks it, and the saturation run adds directed tests of its edge, its limits, its clear and its resets. The workload clamps 968 sums, so its status after the run is 0x8 where release 1.4 read 0.
 * The tile's ECO configuration adds a small bench of its own (``bf_tile_lane_tb``, in eco/tb.patch) that checks the lane and reply outputs at the tile's pins. The top leaves the last column's lane outputs open, so a mutant of their register select survived the top's bench alone.
 * The model sets the bit when a clamped channel leaves, as it sets underrun and unpaired without their delay to the status register. ``make eco-sources`` checks that the patched model writes the released workload's stimulus and ring outputs byte for byte.
+
+Saturation mask
+---------------
+
+The mask lets the control software run calibration tones that clip the ring output without setting ``saturated`` (*Essence-BF interface*, sections Control and Status). It is bit 2 of the control register and is made in the metal layers of release 1.5's top, from its spare cells.
+
+* ``saturation_mask`` is a register of the register port beside ``upstream_enable`` and ``apply_hold``, loaded from bit 2 of the same control write and cleared by the same reset. The control read data gains it at bit 2.
+* The set term of ``saturated`` becomes ``saturation_event && !saturation_mask``, and the clear is unchanged. The mask is sampled where the event reaches the bit, so a masked event is dropped. A channel that leaves at edge O is judged by the mask held before O+6, so with the mask register changing at edge E the old value covers channels leaving up to E-6 and the new one those from E-5. Judging each channel at its output edge would need seven more flops in the west column.
+* Nothing else changes, and the tile is untouched.
+* The testbench's reference holds the mask with the other control bits, so every control read checks bit 2 and every status read checks bit 3 under the mask. The saturation run adds a named directed test for each case of the request, the mask written at each edge from O to O+7 of a clamped channel among them, and the workload run checks that the mask stayed 0 and the status still ends 0x8.
+* The model drops a clamped channel's event when the mask is 1 before its output edge, since it keeps no delay to the status register.
 
 ECO on the layout
 -----------------
