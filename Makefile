@@ -18,6 +18,7 @@ include eco/sources.mk
 include eco/tile.mk
 include eco/top.mk
 include eco/reports.mk
+include eco/metal_top.mk
 
 .PHONY: all model clean
 
