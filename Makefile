@@ -19,6 +19,7 @@ include eco/tile.mk
 include eco/top.mk
 include eco/reports.mk
 include eco/metal_top.mk
+include eco/metal_reports.mk
 
 .PHONY: all model clean
 

@@ -11,6 +11,7 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from change_list import ChangeListError, used_spares  # noqa: E402
 from report_lines import Report  # noqa: E402
 
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
@@ -18,6 +19,9 @@ PARTS = ("internal", "switching", "leakage")
 RUN_FIGURES = ("setup_slack_ns", "hold_slack_ns", "placed_cells", "cell_area_um2", "utilisation_pct")
 KINDS = ("clock tree", "registers", "clock gates", "repair", "logic", "spare", "macros", "tiles", "physical")
 TOLERANCE_MW = 0.01
+# An unused spare is tied on every input, so any internal or switching power at all marks a spare
+# that a change connects but its list leaves out.
+SPARE_DYNAMIC_MW = 1e-9
 
 # CELL CLASSES
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
@@ -186,8 +190,8 @@ def gated_registers(registers, masters, nets):
     return gated
 
 
-def classify(name, cell, levels):
-    """Kind of an instance, or None where no rule holds."""
+def classify(name, cell, levels, used=()):
+    """Kind of an instance, or None where no rule holds. Spare cells that a change uses are logic."""
     if cell in levels:
         return "tiles"
     if SRAM.match(cell):
@@ -196,6 +200,8 @@ def classify(name, cell, levels):
         return None
     if PHYSICAL.match(cell):
         return "physical"
+    if name in used:
+        return "logic"
     if SPARE.match(name):
         return "spare"
     if CHANGE.match(name):
@@ -247,6 +253,8 @@ def main():
     parser.add_argument("--sub-level", action="append", default=[], metavar="MASTER=REPORT",
                         help="a hard macro with a sign-off run of its own, and that run's report.json")
     parser.add_argument("--limits", type=Path, help="the level's limits, for the power added to each macro")
+    parser.add_argument("--used-spares", type=Path, help="a metal-only change's connection list (instance, pin, "
+                        "net); its spare_* instances count as logic")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
@@ -271,7 +279,8 @@ def main():
             limits = tomllib.loads(args.limits.read_text())
             adders = limits.get("power", {}).get("macro_mw", {})
         masters, nets = read_def(args.def_path, run)
-    except (Missing, OSError, tomllib.TOMLDecodeError) as error:
+        used = set(used_spares(args.used_spares)) if args.used_spares else set()
+    except (Missing, OSError, tomllib.TOMLDecodeError, ChangeListError) as error:
         report.fail(f"{prefix}.inputs", "unread", str(error))
         return report.finish()
 
@@ -281,7 +290,7 @@ def main():
     unclassified = []
     moved = []
     for row in rows:
-        row["kind"] = classify(row["name"], row["cell"], sub_levels)
+        row["kind"] = classify(row["name"], row["cell"], sub_levels, used)
         if row["kind"] is None:
             unclassified.append(f"{row['name']} ({row['cell']})")
         elif row["kind"] != "physical" and masters.get(row["name"]) != row["cell"]:
@@ -326,6 +335,30 @@ def main():
         notes.append(f"Logic holds {len(remapped)} remap cells that the timing repair rebuilt, "
                      f"{sum(row['total'] for row in remapped):.3f} mW.")
     show(notes + [""])
+
+    # SPARE CELLS
+    # A used spare must be a spare cell of the run, and no unused one may switch.
+    spare_rows = [row for row in rows if row["kind"] == "spare"]
+    if used or spare_rows:
+        names = {row["name"] for row in rows}
+        absent = [name for name in sorted(used) if name not in names or not SPARE.match(name)]
+        used_rows = [row for row in rows if row["name"] in used]
+        used_mw = sum(row["total"] for row in used_rows)
+        spare_mw = sum(row["total"] for row in spare_rows)
+        switching = [row["name"] for row in spare_rows
+                     if abs(row["internal"]) + abs(row["switching"]) > SPARE_DYNAMIC_MW]
+        show([f"Spare cells: {len(spare_rows)} unused, {spare_mw * 1000.0:.3f} uW; {len(used_rows)} used by the change and "
+              f"counted as logic, {used_mw:.3f} mW" + (f" ({', '.join(sorted(used))})" if used else "") + ".", ""])
+        if absent:
+            report.fail(f"{prefix}.used_spares", f"{len(absent)} not in the run",
+                        f"listed as used but no spare cell of the instance table: {', '.join(absent[:8])}")
+        elif used:
+            report.ok(f"{prefix}.used_spares", f"{len(used_rows)} used, {used_mw:.3f} mW", "counted as logic")
+        if switching:
+            report.fail(f"{prefix}.spares", f"{len(switching)} unused spares switch",
+                        f"a spare with internal or switching power is connected: {', '.join(switching[:8])}")
+        else:
+            report.ok(f"{prefix}.spares", f"{len(spare_rows)} unused, {spare_mw * 1000.0:.3f} uW", "leakage only")
 
     # UNITS
     registers = [row["name"] for row in rows if row["kind"] == "registers"]

@@ -39,7 +39,13 @@ top_final = $(and $(wildcard $(TOP_FINAL_NETLIST)),$(wildcard $(TOP_FINAL_SPEF))
 
 REPORT_TARGETS = latency-report stage-balance flat-timing slvt-share four-state-reset clock-report tile-supply-drop \
   power-report hold-audit power-window
-REPORT_FAULTS = $(addsuffix -fault,$(REPORT_TARGETS))
+REPORT_FAULTS = $(addsuffix -fault,$(REPORT_TARGETS)) stage-balance-spare-fault power-report-spare-fault \
+  rerouted-nets-fault
+
+# A metal-only change's connection list. The spare cells that it names join the stage-balance rank
+# table as register-port registers and count as logic in the top's power report.
+USED_SPARES ?=
+used_spares = $(if $(USED_SPARES),--used-spares $(USED_SPARES))
 
 .PHONY: reports report-faults $(REPORT_TARGETS) $(REPORT_FAULTS)
 
@@ -109,6 +115,20 @@ stage-balance-fault:
 	test $$(grep -cE '^FAIL stage\.(balance|rank_table) ' $(REPORT_FAULT_DIR)/stage_balance.log) -eq 2
 	grep '^FAIL' $(REPORT_FAULT_DIR)/stage_balance.log
 
+# A session with a clocked spare flop, ranked with the change's list and left unranked by a list
+# that lacks the flop.
+STAGE_SPARE_CASE = tests/cases/stage_balance/used_spare
+
+stage-balance-spare-fault:
+	mkdir -p $(REPORT_FAULT_DIR)
+	$(PYTHON) scripts/stage_balance.py --session $(STAGE_SPARE_CASE) --used-spares $(STAGE_SPARE_CASE)/change.tsv \
+	  --report $(REPORT_FAULT_DIR)/stage_balance_spare.rpt > $(REPORT_FAULT_DIR)/stage_balance_spare.log
+	if $(PYTHON) scripts/stage_balance.py --session $(STAGE_SPARE_CASE) --used-spares $(STAGE_SPARE_CASE)/change_without_flop.tsv \
+	  --report $(REPORT_FAULT_DIR)/stage_balance_no_flop.rpt > $(REPORT_FAULT_DIR)/stage_balance_no_flop.log; then \
+	  echo "stage-balance-spare-fault: the report passed an unranked spare flop"; exit 1; fi
+	test $$(grep -c '^FAIL' $(REPORT_FAULT_DIR)/stage_balance_no_flop.log) -eq 1
+	grep '^FAIL stage\.rank_table .*spare_01_sdf_0/D' $(REPORT_FAULT_DIR)/stage_balance_no_flop.log
+
 # FLAT TIMING
 # A fast-corner session with a hold miss across a tile edge, and a session that never ran.
 flat-timing-fault:
@@ -156,13 +176,14 @@ tile-supply-drop-fault:
 	grep '^FAIL' $(REPORT_FAULT_DIR)/tile_supply_drop.log
 
 # POWER WINDOW
-# Both levels' sign-off configurations, the released ones and the ECO's, must take power over the
-# workload's stream of channels, as the bench's run shows it: from the edge that loads the first
-# valid output to the end of the last.
+# Every sign-off configuration, released, ECO and metal-only, must take power over the workload's
+# stream of channels, as the bench's run shows it: from the edge that loads the first valid output
+# to the end of the last.
 STREAM_RUN = $(BUILD)/power_window/rtl.log
 POWER_WINDOW = $(PYTHON) scripts/power_window.py --run $(STREAM_RUN)
 POWER_WINDOW_CONFIGS ?= bf_tile=signoff/bf_tile.toml essence_bf=signoff/essence_bf.toml \
-  bf_tile_eco=signoff/bf_tile_eco.toml essence_bf_eco=signoff/essence_bf_eco.toml
+  bf_tile_eco=signoff/bf_tile_eco.toml essence_bf_eco=signoff/essence_bf_eco.toml \
+  essence_bf_metal_eco=signoff/essence_bf_metal_eco.toml
 
 .PHONY: power-window power-window-fault
 power-window: $(STREAM_RUN)
@@ -196,7 +217,7 @@ power-report:
 	$(POWER_REPORT) --level bf_tile --run $(TILE_SIGNOFF_RUN) --def $(TILE_FINAL_DEF) \
 	  --out $(REPORT_DIR)/power_bf_tile.txt || status=1; \
 	$(POWER_REPORT) --level essence_bf --run $(TOP_SIGNOFF_RUN) --def $(TOP_FINAL_DEF) \
-	  --sub-level bf_tile=$(TILE_SIGNOFF_REPORT) --limits $(TOP_LIMITS) \
+	  --sub-level bf_tile=$(TILE_SIGNOFF_REPORT) --limits $(TOP_LIMITS) $(used_spares) \
 	  --out $(REPORT_DIR)/power_essence_bf.txt || status=1; \
 	exit $$status
 
@@ -213,6 +234,46 @@ power-report-fault:
 	grep -q '^FAIL power\.bf_tile\.inputs .*unparsed line' $(REPORT_FAULT_DIR)/power_cut_line.log
 	grep -q '^FAIL power\.bf_tile\.total ' $(REPORT_FAULT_DIR)/power_short_list.log
 	grep -h '^FAIL' $(REPORT_FAULT_DIR)/power_cut_line.log $(REPORT_FAULT_DIR)/power_short_list.log
+
+# A top whose spare flop is used: the change's list passes, and a stale list that leaves the flop
+# out and names a gate that the run lacks fails on both.
+POWER_SPARE_CASE = $(POWER_FAULT_CASE)/used_spares
+power_spare_case = $(POWER_REPORT) --level essence_bf --run $(POWER_SPARE_CASE) --def $(POWER_SPARE_CASE)/essence_bf.def
+
+power-report-spare-fault:
+	mkdir -p $(REPORT_FAULT_DIR)
+	$(power_spare_case) --used-spares $(POWER_SPARE_CASE)/change.tsv --out $(REPORT_FAULT_DIR)/power_spares.txt \
+	  > $(REPORT_FAULT_DIR)/power_spares.log
+	if $(power_spare_case) --used-spares $(POWER_SPARE_CASE)/change_stale.tsv --out $(REPORT_FAULT_DIR)/power_stale.txt \
+	  > $(REPORT_FAULT_DIR)/power_stale.log; then \
+	  echo "power-report-spare-fault: the report passed a stale list of used spares"; exit 1; fi
+	test $$(grep -cE '^FAIL power\.essence_bf\.(used_spares|spares) ' $(REPORT_FAULT_DIR)/power_stale.log) -eq 2
+	grep '^FAIL' $(REPORT_FAULT_DIR)/power_stale.log
+
+# REROUTED NETS
+# The nets that a frozen check counts as rerouted, split by kind from its own start and final DEF.
+# The intact case passes. It fails once its final DEF is cut inside the nets, and once the check's
+# figure counts one net more than the DEFs differ by.
+REROUTED_CASE = tests/cases/rerouted_nets
+REROUTED_FAULT_DIR = $(REPORT_FAULT_DIR)/rerouted_nets
+rerouted_case = $(PYTHON) scripts/rerouted_nets.py --run $(1) --detours $(REROUTED_CASE)/detours.rpt
+
+rerouted-nets-fault:
+	rm -rf $(REROUTED_FAULT_DIR) && mkdir -p $(REROUTED_FAULT_DIR)
+	$(call rerouted_case,$(REROUTED_CASE)/run) --report $(REROUTED_FAULT_DIR)/intact.rpt > $(REROUTED_FAULT_DIR)/intact.log
+	cp -r $(REROUTED_CASE)/run $(REROUTED_FAULT_DIR)/cut
+	cp -r $(REROUTED_CASE)/run $(REROUTED_FAULT_DIR)/more
+	sed -i '/^END NETS/,$$d' $(REROUTED_FAULT_DIR)/cut/frozen/final.def
+	sed -i 's/"nets_rerouted": 6/"nets_rerouted": 7/' $(REROUTED_FAULT_DIR)/more/report.json
+	! cmp -s $(REROUTED_CASE)/run/frozen/final.def $(REROUTED_FAULT_DIR)/cut/frozen/final.def
+	! cmp -s $(REROUTED_CASE)/run/report.json $(REROUTED_FAULT_DIR)/more/report.json
+	for run in cut more; do \
+	  if $(call rerouted_case,$(REROUTED_FAULT_DIR)/$$run) --report $(REROUTED_FAULT_DIR)/$$run.rpt \
+	    > $(REROUTED_FAULT_DIR)/$$run.log; then echo "rerouted-nets-fault: the split passed $$run"; exit 1; fi; \
+	done
+	grep -q '^FAIL rerouted\.inputs .*ends inside its NETS section' $(REROUTED_FAULT_DIR)/cut.log
+	grep -q '^FAIL rerouted\.total .*nets_rerouted is 7' $(REROUTED_FAULT_DIR)/more.log
+	grep -h '^FAIL' $(REROUTED_FAULT_DIR)/cut.log $(REROUTED_FAULT_DIR)/more.log
 
 # POWER AT FULL RATE
 # The block's power on the workload and on a stimulus with a valid channel on every beat, from the

@@ -5,6 +5,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from change_list import ChangeListError, used_spares  # noqa: E402
 from report_lines import Report  # noqa: E402
 from timing_reports import ReportError, number, read_endpoints, read_summary  # noqa: E402
 
@@ -59,7 +60,14 @@ PORTS = [
 TILE_PREFIX = re.compile(r"^u_tile_\d+/")
 
 
-def classify(endpoint, cell):
+def rank_table(register_port):
+    """RANKS with rows for spare cells that a metal-only change took into the register port, by exact
+    name, after the scan row so that their scan pins stay with the chains."""
+    rows = [("top", re.escape(name) + "$", r".*", "register port") for name in register_port]
+    return RANKS[:1] + rows + RANKS[1:]
+
+
+def classify(endpoint, cell, ranks=RANKS):
     if cell == "output":
         for pattern, group in PORTS:
             if re.fullmatch(pattern, endpoint):
@@ -68,7 +76,7 @@ def classify(endpoint, cell):
     instance, _, pin = endpoint.rpartition("/")
     level = "tile" if TILE_PREFIX.match(instance) else "top"
     local = TILE_PREFIX.sub("", instance)
-    for where, pattern, pin_pattern, group in RANKS:
+    for where, pattern, pin_pattern, group in ranks:
         if where not in ("any", level):
             continue
         match = re.match(pattern, local)
@@ -84,6 +92,8 @@ def main():
     parser = argparse.ArgumentParser(description="Worst setup slack per pipeline stage from flat timing.")
     parser.add_argument("--session", required=True, help="folder of the flat timing session (func, SS)")
     parser.add_argument("--source", action="append", default=[], help="what each level was read from")
+    parser.add_argument("--used-spares", type=Path, help="a metal-only change's connection list (instance, pin, "
+                        "net); its spare_* instances rank as register-port registers")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
@@ -106,11 +116,22 @@ def main():
         report.fail("stage.timing", "not read", str(error))
         sys.exit(report.finish())
 
+    ranks = RANKS
+    spares = []
+    if arguments.used_spares:
+        try:
+            spares = used_spares(arguments.used_spares)
+        except ChangeListError as error:
+            report.fail("stage.used_spares", "not read", str(error))
+            sys.exit(report.finish())
+        ranks = rank_table(spares)
+        report.note(f"used spare cells, ranked as register port by name ({arguments.used_spares}): {' '.join(spares)}")
+
     worst = {}
     counts = {}
     unranked = []
     for endpoint, cell, slack in endpoints:
-        group = classify(endpoint, cell)
+        group = classify(endpoint, cell, ranks)
         if group is None:
             unranked.append(endpoint)
             continue
@@ -160,6 +181,9 @@ def main():
             report.note(f"  {group:<16} {slack:9.1f} ps  {counts[group]} endpoints, worst {endpoint}")
         else:
             report.note(f"  {group:<16} no endpoints")
+    if spares:
+        ends = [endpoint for endpoint, _, _ in endpoints if endpoint.rpartition("/")[0] in spares]
+        report.note(f"endpoints on used spare cells: {len(ends)}" + (f" ({', '.join(ends)})" if ends else ""))
     for endpoint in unranked:
         report.note(f"unranked: {endpoint}")
     sys.exit(report.finish())
