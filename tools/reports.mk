@@ -62,7 +62,7 @@ STAGE_DIR = $(REPORT_DIR)/stage_balance
 stage-balance: $(LIB_STAMP)
 	$(call report_levels,$(STAGE_DIR)/levels)
 	$(call flat_session,$(STAGE_DIR)/func_ss,$(FUNC_SDC),ss,$(report_clocks),$(STAGE_DIR)/levels)
-	$(PYTHON) scripts/stage_balance.py --session $(STAGE_DIR)/func_ss $(report_sources) \
+	$(PYTHON) scripts/stage_balance.py --session $(STAGE_DIR)/func_ss $(report_sources) $(used_spares) \
 	  --report $(REPORT_DIR)/stage_balance.rpt
 
 # CLOCKS
