@@ -141,7 +141,7 @@ eco-check-floorplan: eco-inputs
 # The ECO's final netlists against the patched RTL, as tools/equiv.mk proves the released ones,
 # every time they run. The tile keeps its released synthesis, whose stages serve as hints; the top
 # takes the stages of the patched RTL's synthesis.
-ECO_EQUIV_DIR = $(ECO_OUT)/eqcheck
+ECO_EQUIV_DIR = $(ECO_OUT)/equiv
 ECO_TILE_RTL = $(addprefix $(ECO_SOURCES)/,$(TILE_RTL))
 ECO_TOP_RTL = $(addprefix $(ECO_SOURCES)/,$(TOP_RTL))
 ECO_TILE_STAGES ?= $(TILE_DIR)/synth/stages
