@@ -69,6 +69,38 @@ Spares
 
 The tile's spare groups routed with no violation and left the tile's timing as released (sign-off setup +18.41 against +18.43 ps, hold +8.04 ps). At the top the first placement put groups among the saturators of the last column (``spare_14`` beside the adder's outputs at 239, 100 um, and ``spare_19`` at 270, 104 um); the committed stage keeps three boxes free of them (the band's saturators, the last column's adder, the mid channel's east end), and the detour reroute covers the rest.
 
+Rerouted nets
+-------------
+
+The frozen check of the release build (``make signoff`` of 8776d19) counts 1,056 nets rerouted at the top. We split its own list, the nets of its start and final DEF in ``build/signoff/essence_bf_eco/frozen/``, with ``scripts/rerouted_nets.py``, which compares the pins and wire segments of each net and reads the ECO stage's two detour reports. The kinds add up to the check's figure exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - nets
+     - what they are
+   * - new nets of the change
+     - 80
+     - 79 nets of the patch and the net of the repair's one buffer
+   * - new tie nets of the spare cells
+     - 54
+     - the tie-high and tie-low nets of the spare groups
+   * - released nets that the change taps
+     - 115
+     - 100 gained pins only. 15 also lost one: 14 scan links moved onto the new flops, and the read-data register's D pin moved to the patch
+   * - released nets that the detour pass routed again
+     - 6
+     - of the pass's 12 nets, the other 6 are tapped and counted there
+   * - other released nets, same pins, other wires
+     - 801
+     - wires that the detailed router moved aside for the new and spare cells
+   * - all
+     - 1,056
+     -
+
+The last kind is the largest. Each of those 801 nets has a changed wire point within 20 um of a new or spare cell's origin, and 736 within 5 um (a one-off measurement on the same two DEFs, not committed), which points to the detailed router moving them aside for the new cells' pins. Release 1.5 held no released wire. The command was ``python3 scripts/rerouted_nets.py --run build/signoff/essence_bf_eco --detours build/eco/essence_bf/eco/detours.rpt --detours build/eco/essence_bf/eco/detours_repair.rpt``.
+
 Not run here
 ------------
 

@@ -137,7 +137,7 @@ latency (10 cycles on every beam and part), stage balance (23.5 ps, every end ra
 (16 items), SLVT share (25.1% and 9.9%), four-state reset of the patched RTL, clock report (top
 skew 31.0 ps), stacked drop (1.06%), power reports of both levels (spare cells 0.000 mW), hold
 audit (tile 335 buffers, 26 on ends that meet hold without them, all with a reason; top 767 and
-72), power window over the patched bench's stream, power at full rate (204.27 mW, 11 items), scan shift of both ECO levels, the floorplan check (66.7% at the top) and the timing correlation (top setup up to 3.2 ps optimistic in the flow, hold within 0.05 ps). The ECO's hand-off was built and read back in full: view timing against flat timing, the stand-alone constraints, both abstracts against their GDS, the integration notes against the views (5 items) and the contents.
+72), power window over the patched bench's stream, power at full rate (204.27 mW, 11 items), scan shift of both ECO levels, the floorplan check (66.7% at the top) and the timing correlation (top setup up to 3.2 ps optimistic in the flow on the ECO layout, against 2.7 ps on the released layout, hold within 0.05 ps). The ECO's hand-off was built and read back in full: view timing against flat timing, the stand-alone constraints, both abstracts against their GDS, the integration notes against the views (5 items) and the contents.
 
 Scan chains
 -----------
