@@ -125,9 +125,12 @@ eco-scan-shift-top: eco-inputs
 	$(MAKE) --no-print-directory $(ECO_VARIABLES) scan-shift-top
 
 # HAND-OFF
-# The levels' files are the links, which eco-inputs has checked.
+# The levels' files are the links, which eco-inputs has checked. The integration notes describe the
+# metal-only design, whose hand-off (make metal-eco-handoff) checks them against its views; this
+# one is read back as before, but for the notes.
 eco-handoff: eco-inputs
-	$(MAKE) --no-print-directory $(ECO_VARIABLES) handoff HANDOFF_LEVELS_BUILT=
+	$(MAKE) --no-print-directory $(ECO_VARIABLES) handoff HANDOFF_LEVELS_BUILT= \
+	  HANDOFF_CHECKS="check-handoff-timing check-handoff-abstract"
 
 # FLOORPLAN AND UTILIZATION
 # The ECO keeps the released placement and has no placed DEF of its own, so its final DEF stands
