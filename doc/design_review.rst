@@ -1,7 +1,7 @@
 Essence-BF design review
 ========================
 
-The plan was reviewed against the specification's targets by working concrete cases through it, and each fault found was fixed in the plan. Rows 1 to 17 are the faults found in the first plan. Rows 18 to 22 are the cases worked through the change that passes the lane through the tiles. Rows 23 to 26 are faults that the testbench, the top's first placement and its floorplan found after the first synthesis. Rows 28 to 31 are the case worked through the saturation status change and the findings of the review of release 1.4. Where a later change altered a first fix, the row gives the fix as it now stands.
+The plan was reviewed against the specification's targets by working concrete cases through it, and each fault found was fixed in the plan. Rows 1 to 17 are the faults found in the first plan. Rows 18 to 22 are the cases worked through the change that passes the lane through the tiles. Rows 23 to 26 are faults that the testbench, the top's first placement and its floorplan found after the first synthesis. Rows 28 to 31 are the case worked through the saturation status change and the findings of the review of release 1.4. Rows 32 to 36 are the cases worked through the saturation mask as a metal-only change on release 1.5's layout, and rows 37 to 40 the findings of the review of release 1.5. Where a later change altered a first fix, the row gives the fix as it now stands.
 
 "Bench" names a run of the top-level testbench (``bench run test=NAME``). The floorplan target script runs as ``make check-floorplan``, the four-state reset simulation as ``make four-state-reset`` and the scan shift simulation as ``make scan-shift-tile``. Global-route congestion is reported by the top's route stage, and the first synthesis is recorded in runs/first-synthesis.rst.
 
@@ -169,3 +169,28 @@ The plan was reviewed against the specification's targets by working concrete ca
      - minor
      - The plan gives it: 66.7% with the change's cells and the spare groups.
      - floorplan target script on the ECO top (make eco-check-floorplan), plan section Utilization with the ECO
+   * - 32
+     - The event reaches ``saturated`` 6 edges after its channel leaves the ring output. With one mask register at the bit, a clear within 5 edges after a masked channel leaves lets that channel set the bit, so a mask defined at the output edge would need 7 more registers in the west column.
+     - serious
+     - The mask is defined where the event reaches the bit: an event that arrives while the mask register holds 1 is dropped, and the interface states the channel boundary of a set and a clear in core clock edges.
+     - bench run test=saturation (mask_boundary sets and clears the mask at each edge from the output edge to 7 edges after it, mask_drops_event), interface section Status
+   * - 33
+     - The west column holds ``clk`` leaves and the divided ``axi_clk`` leaves. On an ``axi_clk`` leaf the mask would load on every second edge, which the bench does not see, and the control pipe's leaves run 13.4 ps later at FF on a span with little hold margin, where a metal-only change can add no hold buffer.
+     - serious
+     - The mask register is a spare flop of group ``spare_01`` clocked from ``clknet_leaf_2_clknet_clk_west_1``, the ``clk`` leaf of ``upstream_enable`` and the status bits (``apply_hold`` is on the neighbouring ``clk`` leaf), and is stitched between two flops of that leaf in their chain.
+     - both equivalence checks of the metal-only top, its clock and hold checks in both modes, its scan shift simulation
+   * - 34
+     - Keeping ``logic`` with only ``spare_*`` excepted fails at the read-data register's bit 2, the status bit and the flop after the spare in its chain; copying release 1.5's exceptions would waive 14 registers; ``layers`` over every signal layer fails, because spare pins are reached on M1 and M2.
+     - serious
+     - The ``[frozen]`` table keeps ports, pins, pin order, outline, placement, clock tree, base layers and logic, names exactly the three registers with a new next state and the spare flop, and holds the layers that the change leaves untouched (M8, M9, V7, V8).
+     - frozen check of ``essence_bf_metal_eco``: cells added, removed, resized and moved all 0
+   * - 35
+     - A clocked spare flop's D pin is an end that the stage-balance rank table does not place, so the report would fail on it, and the power report would count the used spares as spare power.
+     - serious
+     - The used spare cells join the rank table by exact name as register-port registers, and the power report counts them as logic.
+     - stage-balance report of the metal-only top with every end ranked, its power report with the unused spares' figure
+   * - 36
+     - Nothing committed recorded release 1.5's top DEF, netlist and GDS, so a rebuild that differed from what shipped would still pass ``base_layers`` against a base that is not the release's.
+     - serious
+     - ``eco/metal_start.sha256`` holds their hashes, taken from release 1.5's release build, and make checks the rebuilt start against them before the stage.
+     - make metal-eco-start, runs/metal-eco-mask.rst

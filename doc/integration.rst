@@ -285,6 +285,11 @@ Status
 
 Underrun, unpaired and saturated are sticky and are cleared by writing 1. Underrun reports a channel that went out without its upstream term, which means that the lead left the window or the upstream stream stalled. Unpaired reports a ring input channel dropped for want of its partner. Saturated (bit 3) reports a channel that left on the ring output with a beam's I or Q sum clamped to 24 bits, so that the calibration can set aside the power estimates of that period. It is set 6 core clock edges after the edge that loads the channel into the ring output registers, every event counts, and a clear at the edge where an event arrives leaves it set (*Essence-BF interface*, section Status). Release 1.4 reads 0 in bit 3.
 
+Calibration with test tones
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A calibration that injects tones meant to clip the ring output sets ``saturation_mask`` (control bit 2) for its duration, so that the clipped tones leave ``saturated`` as it was. The mask drops events where they reach the status bit: an event that arrives while the mask register holds 1 is lost, and clearing the mask does not bring it back. A channel's clamp meets the mask 6 core clock edges after the edge that loads the channel into the ring output registers, so the mask acts on channels that leave about 6 edges after it changes (the exact boundary is in *Essence-BF interface*, section Status). The host should set the mask before the first tone reaches the ring output and clear it at least 6 core clock edges after the last tone has left. Setting or clearing the mask never changes ``saturated`` itself. Release 1.5 reads 0 in bit 2 and ignores writes to it.
+
 Reset sequencing
 ----------------
 
@@ -550,18 +555,41 @@ The top carries 27 groups of the same mix, in the top's coordinates. Every stand
      - 154.71, 1.08 to 157.57, 1.89
      - RVT
 
+Spare cells used by the saturation mask
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 builds the saturation mask from nine cells of the top's group ``spare_01``, which stands in the west column beside the register port's read-data register (2 um away) and about 20 um below the clock leaf ``clknet_leaf_2_clknet_clk_west_1``, which clocks ``upstream_enable``, ``saturated``, ``underrun`` and ``unpaired``. Group ``spare_02`` is nearer that leaf but 37 um from the read-data register, and ``spare_00`` stands in the congested south-west corner. ``apply_hold`` is on the neighbouring leaf ``clknet_leaf_0_clknet_clk_west_2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - use
+   * - ``spare_01_sdf_0``
+     - the mask register, on ``clknet_leaf_2_clknet_clk_west_1``, in scan chain between ``u_feeder.lane_q[38]`` and ``u_feeder.lane_i[39]`` of the same leaf
+   * - ``spare_01_inv_0``
+     - the mask from the register's QN
+   * - ``spare_01_nor2_0``, ``spare_01_ao22_0``
+     - load and reset: the write data bit 2 gated by the core reset, and the 2:1 choice between it and the held value on the control register's load enable
+   * - ``spare_01_nor2_1``
+     - set gate: the status bit's set term is enabled only with the core reset and the mask low
+   * - ``spare_01_nand2_0``, ``spare_01_inv_1``, ``spare_01_aoi21_0``, ``spare_01_xor2_0``
+     - read-back: the control register's read select and the mask are added to the read-data register's bit 2 (the XOR2 with one input tied high inverts)
+
+Left for later changes are ``spare_01_sdf_1``, ``spare_01_buf_0``, ``spare_01_nand2_1``, ``spare_01_oai21_0``, ``spare_01_aoi22_0`` and ``spare_01_oai22_0`` with both tie cells, and every cell of the other 26 groups of the top and of the tile's 15 groups.
+
 Using a spare in a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Spare instances and tie nets are dont_touch, which also refuses new connections, so a change first clears it on the instances and nets that it edits. The steps, in a session on the routed database without its fill:
+The saturation mask was made this way (``make metal-eco``, table ``flow/eco/saturation_mask.tsv``):
 
-1. Choose the nearest group whose flavour suits the path. A gate on a path with little slack should be taken from an LVT or SLVT group where there is one within reach.
-2. Disconnect the inputs that the fix uses from their tie net and connect them to the logic's nets, and connect the output to the loads that change. Inputs that the function leaves unused stay tied, or move to the group's other tie net where the function needs the other level: a NAND2 used as an inverter has B moved to ``_tiehi``, and a NOR2 used as an inverter has B moved to ``_tielo``.
-3. A flop taken into service has its clock moved from ``_tielo`` to the clock tree's leaf net nearest the group, and its D to the logic. To keep full scan it is also stitched into a chain: SE goes to the scan enable net, and the flop is placed between two neighbouring flops of one chain by moving the downstream flop's SI to the spare's QN and giving the spare's SI the net that it left. SDFHx1 has only QN, so the chain's inversion count changes by one, and the chain lengths and inversions of the scan shift test must be written again from the new netlist.
-4. Destroy the wires of every net whose pins changed, route incrementally (global route between its start and end of an incremental session, then detailed routing), and run the released final stage.
+1. Choose the nearest group whose flavour suits the path. A gate on a path with little slack should be taken from an LVT or SLVT group where there is one within reach. Check that a tapped net is not on a path with little slack: a long branch slows its driver.
+2. List every pin that changes and the net it joins. Inputs that the function leaves unused stay on their tie net: an XOR2 with one input still tied high is an inverter.
+3. A flop taken into service has its clock moved from ``_tielo`` to the leaf net that the function asks for, and its D to the logic. To keep full scan it is stitched between two neighbouring flops of one chain on the same leaf, never after a synchronizer's first stage: SE goes to the scan enable net of those flops, the downstream flop's SI moves to the spare's QN, and the spare's SI takes the net that it left. SDFHx1 has only QN, so the chain's inversion count changes by one.
+4. In a session on the released DEF, turn every wire that the change does not touch into special wiring, so that the router holds it, destroy the wires of the changed nets, and route them. Splice only the changed nets' wiring into the released DEF and run the released final stage, which adds no fill because every row is already filled.
 5. Tie cells stay in place even when a tie net loses its last load, so that the base layers are unchanged.
 
-For sign-off, the ``[frozen]`` table's ``except = ["spare_*"]`` already covers the spare cells, and a metal-only change can add ``base_layers`` to ``keep``. A spare flop put on the clock tree shows up as a change of the clock tree, which the same entry allows. The chain check leaves out only spare flops whose clock is still tied: a spare flop that has been clocked but not stitched fails it, as does any other flop outside every chain.
+For sign-off, the ``[frozen]`` table keeps ``base_layers`` and ``logic``, names under ``except`` exactly the registers whose next state changes and the spare flop taken into service (the comparison fails a name that matches no change, and it counts no change at spare gates), and holds in ``layers`` the layers that the change leaves untouched. The chain check leaves out only spare flops whose clock is still tied: a spare flop that has been clocked but not stitched fails it, as does any other flop outside every chain.
 
 A change inside the tile changes the tile's GDS and timing views but not its abstract, as long as no pin moves, and all eight tile instances take it.
 
