@@ -57,3 +57,18 @@ essence_bf_eco,setup_slack_ns,0.008665
 essence_bf_eco,synth_cells,21421
 essence_bf_eco,timed_endpoints,25374
 essence_bf_eco,wire_length_um,355833
+essence_bf_metal_eco,bench_latency_cycles,10
+essence_bf_metal_eco,bench_throughput_permille,1000
+essence_bf_metal_eco,cell_area_um2,3959.78
+essence_bf_metal_eco,core_area_um2,57299.3
+essence_bf_metal_eco,die_area_um2,58331
+essence_bf_metal_eco,excepted_endpoints,8
+essence_bf_metal_eco,exceptions,8
+essence_bf_metal_eco,hold_slack_ns,0.008311
+essence_bf_metal_eco,max_delays_ns,0.709
+essence_bf_metal_eco,period_ns,0.709
+essence_bf_metal_eco,power_mw,205.581
+essence_bf_metal_eco,setup_slack_ns,0.008782
+essence_bf_metal_eco,synth_cells,21656
+essence_bf_metal_eco,timed_endpoints,25378
+essence_bf_metal_eco,wire_length_um,356037
