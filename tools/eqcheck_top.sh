@@ -65,7 +65,7 @@ PYTHON
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below.
 cp -r "$stages" "$work/in/stages"
-cp "$(dirname "$0")/eqcheck_top.yaml" "$work/job.yaml"
+sed "s/^threads: .*/threads: ${THREADS:-8}/" "$(dirname "$0")/eqcheck_top.yaml" > "$work/job.yaml"
 cd "$work"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
