@@ -726,3 +726,13 @@ One row per run that decided something; each has a record beside this table. Sla
      - 131 (top, ECO)
      - 0
      - 3,729 / 3,960 (ECO)
+   * - ci-time, CI before (targets one after another) and after (three lanes side by side), shared machine
+     - both
+     - 9f167a0 / 10e6325 (working tree)
+     - CI through the ECO stages, and after also the metal-only stage; start hashes equal release 1.4 and 1.5; 58 min 35 s before, 29 min 40 s after, both exit 0
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - n/r
