@@ -3,7 +3,7 @@ Essence-BF integration notes
 
 The station chip carries four Essence-BF blocks chained along the on-die segment of the beamforming ring. Each block takes the filterbank's channels for its eight antennas, adds its beams to the partial beams arriving on its ring input and passes them on. These notes give what the chip around the block must provide and what the hand-off holds. Port and register behaviour is specified in *Essence-BF interface*, and the block's structure and budgets in *Essence-BF plan*.
 
-These notes describe the ECO design of release 1.5, release 1.4 with the status bit ``saturated`` and spare cells. Figures taken from the views (pins, abstract, insertion delays, clock arrivals, constraints) come from the hand-off that ``make eco-handoff`` builds from the ECO's final layouts in ``build/eco/handoff``, and its read-back compares every one of them with the views. Its reports stand in the hand-off's ``reports`` folder. Release 1.5 ships the hand-off built by its release run (*Essence-BF release 1.5*). The pins, the abstract and the port budgets are release 1.4's.
+These notes describe the metal-only design of release 1.6: release 1.5, which is release 1.4 with the status bit ``saturated`` and spare cells, with the control bit ``saturation_mask`` made from spare cells in the metal and via layers of its top. Figures taken from the views (pins, abstract, insertion delays, clock arrivals, constraints) come from the hand-off that ``make metal-eco-handoff`` builds from the metal-only top and release 1.5's tile in ``build/metal_eco/handoff``, and its read-back compares every one of them with the views. Its reports stand in the hand-off's ``reports`` folder. Release 1.6 ships the hand-off built by its release run (*Essence-BF release 1.6*). The pins, the abstract and the port budgets are release 1.4's.
 
 Block
 -----
@@ -108,14 +108,14 @@ The static drop inside the block, from its M9 straps to the cells, is budgeted a
      - 0.66%
      - 1.00% (``u_tile_5`` and ``u_tile_6``)
 
-These figures come from the sign-off runs of the ECO design in release 1.5 (the README, section Targets and results). Release 1.4's top dropped 1.45% on ``VSS``, in the mid channel at the east end of column 3; the rest is unchanged.
+These figures come from the sign-off runs of the metal-only design in release 1.6 (the README, section Targets and results), and equal release 1.5's. Release 1.4's top dropped 1.45% on ``VSS``, in the mid channel at the east end of column 3; the rest is unchanged.
 
 Power at full rate
 ~~~~~~~~~~~~~~~~~~
 
-The specification allows a channel on every cycle, and the filterbank may deliver one, so the block is judged at that rate. Sign-off takes its activity over the workload's stream of channels: 1,536 cycles from the edge that loads the first valid ring output to the end of the last, in which a valid sample arrives on 99.3% of the beats (*Essence-BF plan*, section Power). Over that stream the block draws 205.57 mW at the typical corner (about 294 mA from 0.70 V): eight tiles at 15.89 mW each from the tile's own run, six SRAMs at 45.44 mW in all, and the top's own cells at 33.04 mW. The ECO's cells add 0.11 mW to release 1.4's 205.46 mW, and the spare cells, tied and unclocked, draw under 1 uW. A chip power budget should take this figure. Over the whole workload run a valid channel reaches the sample pins in only 31.9% of the cycles, and a figure taken so holds only for a stream with as many idle beats. The feeder and the ring input hold their data through idle beats, so a stream with more of them draws less.
+The specification allows a channel on every cycle, and the filterbank may deliver one, so the block is judged at that rate. Sign-off takes its activity over the workload's stream of channels: 1,536 cycles from the edge that loads the first valid ring output to the end of the last, in which a valid sample arrives on 99.3% of the beats (*Essence-BF plan*, section Power). Over that stream the block draws 205.58 mW at the typical corner (about 294 mA from 0.70 V): eight tiles at 15.89 mW each from the tile's own run, six SRAMs at 45.44 mW in all, and the top's own cells at 33.04 mW. Release 1.5's ECO cells added 0.11 mW to release 1.4's 205.46 mW, and the nine spare cells that make the mask draw 0.002 mW. The other spare cells, tied and unclocked, draw under 1 uW. A chip power budget should take this figure. Over the whole workload run a valid channel reaches the sample pins in only 31.9% of the cycles, and a figure taken so holds only for a stream with as many idle beats. The feeder and the ring input hold their data through idle beats, so a stream with more of them draws less.
 
-The project's own estimate puts a valid channel on every sample and ring beat (the full-rate stimulus keeps the register values and payload statistics of the workload, frames of 512 channels, and the ring input 16 cycles ahead). Both levels' final netlists are simulated together, and their activity is read into the power analysis at TT with the sign-off's parasitics, each SRAM counted as the sign-off counts it. Over the stream the same analysis gives 203.73 mW against the sign-off's 205.57 mW (the tiles equal, the top's own cells with the SRAMs 3.3% low), so the method agrees with the sign-off. With every beat valid the block draws 204.27 mW, 0.3% more than the same analysis over the stream, since the stream already carries a valid sample on 99.3% of its beats. The drop grows by as little: stacked at the tiles' pins it stays at 1.06%.
+The project's own estimate puts a valid channel on every sample and ring beat (the full-rate stimulus keeps the register values and payload statistics of the workload, frames of 512 channels, and the ring input 16 cycles ahead). Both levels' final netlists are simulated together, and their activity is read into the power analysis at TT with the sign-off's parasitics, each SRAM counted as the sign-off counts it. Over the stream the same analysis gives 203.74 mW against the sign-off's 205.58 mW (the tiles equal, the top's own cells with the SRAMs 3.3% low), so the method agrees with the sign-off. With every beat valid the block draws 204.28 mW, 0.3% more than the same analysis over the stream, since the stream already carries a valid sample on 99.3% of its beats. The drop grows by as little: stacked at the tiles' pins it stays at 1.06%.
 
 .. list-table::
    :header-rows: 1
@@ -131,15 +131,15 @@ The project's own estimate puts a valid channel on every sample and ring beat (t
      - 127.59
    * - top's own cells
      - 33.04
-     - 32.03
+     - 32.04
    * - six SRAMs (estimate)
      - 45.44
      - 44.65
    * - block
-     - 205.57
-     - 204.27
+     - 205.58
+     - 204.28
 
-These figures come from the ECO's final layouts and sign-off runs, by ``make eco-power-full-rate``, which writes ``build/eco/reports/power_full_rate.txt``. Only the typical corner was analysed.
+These figures come from the metal-only top's final layout, release 1.5's tile and their sign-off runs, by ``make metal-eco-power-full-rate``, which writes ``build/metal_eco/reports/power_full_rate.txt``. Only the typical corner was analysed.
 
 Clocks
 ------
@@ -162,28 +162,28 @@ The timing views give the insertion delay of ``clk`` as its clock-tree arcs (ear
      - reference arrival, early (ps)
      - reference arrival, late (ps)
    * - SS
-     - 293.0
-     - 353.3
-     - 341.9
-     - 353.9
-     - 316.8
-     - 364.5
+     - 292.3
+     - 352.0
+     - 340.6
+     - 352.6
+     - 316.1
+     - 363.7
    * - TT
-     - 236.0
-     - 282.6
-     - 255.0
-     - 263.2
-     - 251.6
-     - 287.7
+     - 235.9
+     - 281.9
+     - 253.9
+     - 262.1
+     - 251.0
+     - 287.0
    * - FF
-     - 196.5
-     - 246.3
-     - 208.8
-     - 215.0
-     - 218.1
-     - 248.3
+     - 196.3
+     - 245.7
+     - 207.9
+     - 214.1
+     - 217.5
+     - 247.7
 
-The tiles' own trees hang below the top's tree, and the views count them in. The ECO design's figures are about 1 ps later than release 1.4's (SS insertion 291.9 and 352.0 ps there), since the change's 14 registers hang on the top's leaves and the tile's views moved by up to 0.5 ps.
+The tiles' own trees hang below the top's tree, and the views count them in. The metal-only design's figures are up to 1.4 ps earlier than release 1.5's (SS insertion 293.0 and 353.3 ps there). The change reroutes one leaf net of the top's tree and some signal wires in the west column, and the extracted tree came out slightly faster; release 1.5's figures were about 1 ps later than release 1.4's (291.9 and 352.0 ps).
 
 AXI4-Lite clock
 ~~~~~~~~~~~~~~~
