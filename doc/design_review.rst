@@ -194,3 +194,23 @@ The plan was reviewed against the specification's targets by working concrete ca
      - serious
      - ``eco/metal_start.sha256`` holds their hashes, taken from release 1.5's release build, and make checks the rebuilt start against them before the stage.
      - make metal-eco-start, runs/metal-eco-mask.rst
+   * - 37
+     - CI rehearsals of release 1.5 took 42 and 45 minutes against the aim of 30, because make ran every check one after another, the four function sign-offs alone for 27 minutes, and release 1.6 adds to it.
+     - minor
+     - CI runs its steps in three lanes side by side, the layouts in the first at 8 threads and the checks in the other two at 3, each step waiting for the steps that build its inputs. ``make signoff`` does the same in two lanes.
+     - CI rehearsal of 29 minutes 40 seconds with the metal-only stage (runs/ci-time.rst), the release run's step times (runs/release-1.6.rst)
+   * - 38
+     - The frozen check counted 1,056 nets rerouted on release 1.5's top, new and released together, with no split.
+     - minor
+     - A script splits a frozen check's rerouted nets by kind from its own start and final DEF: 80 new, 54 tie nets of the spares, 115 tapped, 6 routed again by the detour pass, 801 moved aside by the router. It runs on the metal-only top too.
+     - ``make rerouted-nets-fault``, runs/eco-saturation.rst, runs/metal-eco-mask.rst
+   * - 39
+     - The equivalence checker's name stood in a build folder of eco/reports.mk, and the simulator's in the header of the committed SAIF test cases.
+     - minor
+     - The folder is ``build/eco/equiv``, and the SAIF files carry no program name.
+     - a search of the repository outside tools/ for the four tools' names finds none
+   * - 40
+     - The README gave the flow's top setup as up to 2.7 ps better than sign-off, and the release record 3.2 ps, without saying which layout each came from.
+     - minor
+     - Each figure names its layout: 2.7 ps on the released layout, 3.2 ps on release 1.5's ECO layout.
+     - README, section Status; runs/release-1.5.rst
