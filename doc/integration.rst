@@ -3,7 +3,7 @@ Essence-BF integration notes
 
 The station chip carries four Essence-BF blocks chained along the on-die segment of the beamforming ring. Each block takes the filterbank's channels for its eight antennas, adds its beams to the partial beams arriving on its ring input and passes them on. These notes give what the chip around the block must provide and what the hand-off holds. Port and register behaviour is specified in *Essence-BF interface*, and the block's structure and budgets in *Essence-BF plan*.
 
-These notes describe the metal-only design of release 1.6: release 1.5, which is release 1.4 with the status bit ``saturated`` and spare cells, with the control bit ``saturation_mask`` made from spare cells in the metal and via layers of its top. Figures taken from the views (pins, abstract, insertion delays, clock arrivals, constraints) come from the hand-off that ``make metal-eco-handoff`` builds from the metal-only top and release 1.5's tile in ``build/metal_eco/handoff``, and its read-back compares every one of them with the views. Its reports stand in the hand-off's ``reports`` folder. Release 1.6 ships the hand-off built by its release run (*Essence-BF release 1.6*). The pins, the abstract and the port budgets are release 1.4's.
+These notes describe the metal-only design of release 1.6: release 1.5, which is release 1.4 with the status bit ``saturated`` and spare cells, with the control bit ``saturation_mask`` made from spare cells in the metal and via layers of its top. Figures taken from the views (pins, abstract, insertion delays, clock arrivals, constraints) come from the hand-off that ``make metal-eco-handoff`` builds from the metal-only top and release 1.5's tile in ``build/metal_eco/handoff``, and its read-back compares every one of them with the views. Its reports stand in the hand-off's ``reports`` folder. Release 1.6 ships the hand-off built on its release run's build with these notes (*Essence-BF release 1.6*). The pins, the abstract and the port budgets are release 1.4's.
 
 Block
 -----

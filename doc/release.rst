@@ -1,3 +1,115 @@
+Release 1.6
+===========
+
+Release 1.6 of Essence-BF adds the control bit ``saturation_mask`` of *Essence-BF change request:
+saturation mask* as a metal-only ECO on release 1.5's routed top. Every cell keeps its master and
+its place, fill included, the mask's register and gates are spare cells of release 1.5, and only the
+nets that the change connects are routed again. The tile is release 1.5's. The released RTL,
+testbench and scripts stay as they were: ``make`` rebuilds release 1.4, checks it against release
+1.4's hashes, applies release 1.5's ECO, checks the result against release 1.5's hashes, and makes
+the change as three more patches to a copy of the sources and one more stage on release 1.5's top.
+Its layouts, the sign-off runs of the five configurations, the equivalence proofs, the hand-off
+views, the project's own reports and the scan shift simulations come from one run of ``make
+signoff`` on a clean checkout of commit e2c9744, with an empty build folder and 8 threads
+(runs/release-1.6.rst). It took 168 minutes for five configurations, against release 1.5's 185
+for four, and all five gave SIGNOFF PASS. It ended with exit 2, because one check of the metal-only
+reports failed: the integration notes' clock table still gave release 1.5's figures. Commit b7f9c0d
+corrected the notes, and the metal-only hand-off, built again with them on the same build, passed
+every read-back. ``signoff run --release`` on that build passes for all five configurations. The commits after e2c9744 change only documents and the run records. Release 1.5 (commit 8776d19) is the previous release.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - sign-off verdict
+     - power over the stream (ceiling)
+     - static drop (limit)
+   * - ``bf_tile`` (release 1.4, rebuilt)
+     - SIGNOFF PASS, 28 checks
+     - 15.89 mW (16.5 mW)
+     - 0.66% (1.0%)
+   * - ``essence_bf`` (release 1.4, rebuilt)
+     - SIGNOFF PASS, 30 checks
+     - 205.46 mW (210.0 mW)
+     - VDD 1.56%, VSS 1.45% (2.0%)
+   * - ``bf_tile_eco`` (release 1.5, rebuilt)
+     - SIGNOFF PASS, 29 checks
+     - 15.89 mW (16.5 mW)
+     - 0.66% (1.0%)
+   * - ``essence_bf_eco`` (release 1.5, rebuilt)
+     - SIGNOFF PASS, 31 checks
+     - 205.57 mW (210.0 mW)
+     - VDD 1.56%, VSS 1.46% (2.0%)
+   * - ``essence_bf_metal_eco``
+     - SIGNOFF PASS, 31 checks
+     - 205.58 mW (210.0 mW)
+     - VDD 1.56%, VSS 1.46% (2.0%)
+
+The metal-only top's setup is +8.8 ps at SS and its hold +8.3 ps at FF (release 1.5: +8.7 and
++8.3 ps). The tile and its figures are release 1.5's.
+
+Changes since release 1.5
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - control register, bit 2
+     - reads 0, writes ignored
+     - ``saturation_mask``, read and write, reset 0; a clamped channel's event that reaches
+       ``saturated`` while it is 1 is dropped
+   * - top cells, cell area, utilization
+     - 26,580 (459 spare), 3,959.8 um^2, 66.7%
+     - the same cells in the same places, 9 of the spare cells in use
+   * - nets rerouted against release 1.5's top; layers changed
+     - 
+     - 22; M1 to M7 and V1 to V6 (M8, M9, V7 and V8 kept)
+   * - top setup / hold at sign-off
+     - +8.7 / +8.3 ps
+     - +8.8 / +8.3 ps
+   * - top power over the stream
+     - 205.57 mW
+     - 205.58 mW
+
+* The change: eco/mask_rtl.patch adds ``saturation_mask`` to the register port beside
+  ``upstream_enable`` and ``apply_hold``, reads it back at control bit 2 and gates the set term of
+  ``saturated`` with it (*Essence-BF plan*, section Saturation mask; *Essence-BF interface*,
+  sections Control and Status). eco/mask_tb.patch models the bit in the bench's reference, so every
+  control and status read checks it, and adds nine named directed tests to the saturation run and one after the workload; eco/mask_model.patch
+  models it in the reference model. ``make metal-eco-sources`` applies them after release 1.5's
+  patches to a second copy and checks that the workload's stimulus, ring outputs and final status
+  stay as they were.
+* The stage: ``flow/eco/saturation_mask.tsv`` lists the 32 pin connections. ``make metal-eco-top``
+  routes the 22 changed nets in a session on release 1.5's DEF in which every other wire is held as
+  special wiring, and splices their wiring into that DEF; the released final stage and GDS
+  streaming follow (*Essence-BF plan*, section Metal-only change on the layout;
+  runs/metal-eco-mask.rst).
+* The spare cells used and those left, by group, are in *Essence-BF integration notes*, section
+  Spare cells used by the saturation mask.
+* The frozen table of ``essence_bf_metal_eco`` keeps ports, pins, pin order, outline, placement,
+  clock tree, base layers and logic, with the three registers whose next state changes and the
+  mask register as exceptions, and holds M8, M9, V7 and V8.
+* CI and ``make signoff`` run their steps side by side in lanes (runs/ci-time.rst). CI takes about
+  30 minutes with the metal-only stage and its function sign-off.
+* The used spare cells join the stage-balance rank table and count as logic in the power report.
+
+Open items
+----------
+
+* Global routing of the released top ends with 131 tracks of overflow in 91 places, in release
+  1.4's route and release 1.5's alike, which the detailed router clears. The metal-only change's
+  own route adds none.
+* The top's equivalence fault case is not decided by the checker (exit 2), a tool limit; the
+  simulation stands in.
+* The SRAM's timing and power rest on its typical-only view, so those figures are estimates
+  (README, section Known weaknesses).
+
 Release 1.5
 ===========
 

@@ -736,3 +736,33 @@ One row per run that decided something; each has a record beside this table. Sla
      - n/r
      - 0
      - n/r
+   * - metal-eco-mask, mask register stitched after command_address[7], change on M2 to M5
+     - top
+     - 451fa40 (working tree)
+     - metal-only stage and released final stage on release 1.5's top; 0 router violations
+     - -4.4 (flow)
+     - -4.4
+     - +8.3 (flow)
+     - 0 (change's route)
+     - 0
+     - 3,959.8
+   * - metal-eco-mask, stitched after lane_q[38] (committed stage), sign-off trial with --record
+     - top
+     - 451fa40
+     - metal-only stage, final stage and GDS; essence_bf_metal_eco SIGNOFF PASS, 30 checks
+     - +10.2 (flow), +8.8 (sign-off)
+     - 0
+     - +8.3
+     - 0 (change's route)
+     - 0
+     - 3,959.8
+   * - release-1.6, make signoff from a clean checkout (release 1.4 and 1.5 rebuilt, then the metal-only change)
+     - both
+     - e2c9744
+     - sign-off of all five configurations, each SIGNOFF PASS; start hashes equal release 1.4 and 1.5; make signoff exit 2 after 168 minutes, its one failed check the integration notes' clock table, corrected in b7f9c0d and read back again on the same build
+     - +18.4 / +8.8 (metal-only)
+     - 0
+     - +8.0 / +8.3 (metal-only)
+     - 0 (change's route)
+     - 0
+     - 3,729 / 3,960
