@@ -17,8 +17,8 @@ METAL_ECO_TOP_CONFIG ?= signoff/essence_bf_metal_eco.toml
 METAL_ECO_TILE_LIMITS ?= $(ECO_TILE_LIMITS)
 METAL_ECO_TOP_LIMITS ?= signoff/essence_bf_metal_eco.limits.toml
 
-# The change's connections. Its spare cells are register-port registers to the stage balance and
-# logic to the power report.
+# The change's connections. Its spare flop ranks as a register-port register in the stage balance,
+# and its spare cells count as logic in the power report.
 METAL_ECO_CHANGE ?= $(METAL_CHANGE)
 
 # Results, and the top's timing views and abstract, which the hand-off writes.
@@ -62,7 +62,7 @@ METAL_ECO_SIGNOFF = \
   POWER_WINDOW_CONFIGS="bf_tile_eco=$(METAL_ECO_TILE_CONFIG) essence_bf_metal_eco=$(METAL_ECO_TOP_CONFIG)"
 
 # PATCHED SOURCES
-# Release 1.5's patches and the mask's, applied to a copy by eco/sources.mk.
+# Release 1.5's patches, the mask's and the AXI4-Lite reset's, applied to a copy by eco/sources.mk.
 METAL_ECO_RTL_FILES = $(sort $(wildcard $(METAL_ECO_SOURCES)/rtl/*.sv))
 METAL_ECO_BENCH = BENCH_RTL_DIR=$(METAL_ECO_SOURCES)/rtl BENCH_TB_DIR=$(METAL_ECO_SOURCES)/tb \
   BENCH_WORK_DIR=$(METAL_ECO_SOURCES) MODEL_DIR=$(METAL_ECO_SOURCES)/model \
@@ -128,7 +128,7 @@ metal-eco-check-floorplan: metal-eco-inputs
 	$(TOP_CHECK) --def $(metal_eco_top)/final/essence_bf.def --final-def $(metal_eco_top)/final/essence_bf.def
 
 # EQUIVALENCE
-# The final netlists against the mask-patched RTL, and the top's also against its synthesis, the
+# The final netlists against the patched RTL, and the top's also against its synthesis, the
 # configuration's files.synth. That proof takes the synthesized netlist as its reference, with the
 # tile's RTL for the black box's ports.
 METAL_ECO_EQUIV_DIR = $(METAL_ECO_OUT)/equiv

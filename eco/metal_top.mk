@@ -1,11 +1,13 @@
 # METAL-ONLY ECO OF THE TOP
-# The saturation mask on release 1.5's routed top, in the metal and via layers alone: the mask's
-# register and gates are spare cells of release 1.5, and only the nets that the change connects are
-# routed again. The tile is release 1.5's. Tool commands come from tools/tools.mk.
+# The saturation mask and the AXI4-Lite reset timing on release 1.5's routed top, in the metal and
+# via layers alone: the new gates and the mask's register are spare cells of release 1.5, and only
+# the nets that the change connects are routed again. The tile is release 1.5's. Tool commands come
+# from tools/tools.mk.
 
 METAL_DIR := $(BUILD)/metal_eco
 METAL_TOP_DIR := $(METAL_DIR)/essence_bf
-METAL_CHANGE := flow/eco/saturation_mask.tsv
+METAL_CHANGES := flow/eco/saturation_mask.tsv flow/eco/axi_reset.tsv
+METAL_CHANGE := $(METAL_DIR)/change.tsv
 METAL_ECO_LAYERS ?= M2-M5
 
 .PHONY: metal-eco-start metal-eco-synth-top metal-eco-top metal-eco-final-top signoff-metal-eco-top \
@@ -38,6 +40,11 @@ $(METAL_TOP_DIR)/synth/essence_bf.v: $(METAL_ECO_SOURCES_STAMP) constraints/esse
 	SYNTH_BLACKBOX=bf_tile SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  $(SYNTH) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	cat $(@D)/counts.rpt
+
+# The stage reads one table, the mask's rows and then the reset's.
+$(METAL_CHANGE): $(METAL_CHANGES)
+	mkdir -p $(@D)
+	cat $^ > $@
 
 # STAGE
 # The change's nets are routed in a session of their own, in which every other wire is held as

@@ -40,9 +40,11 @@ eco-check-sources: eco-sources
 	python3 $(ECO_SRC)/model/test_model.py
 
 # METAL-ONLY ECO SOURCES
-# The saturation mask's patches apply after release 1.5's, to a second copy of the released sources.
+# The saturation mask's patches and then the AXI4-Lite reset's apply after release 1.5's, to a second
+# copy of the released sources.
 METAL_ECO_SRC := $(BUILD)/metal_eco/src
-METAL_ECO_PATCHES := $(ECO_PATCHES) eco/mask_rtl.patch eco/mask_tb.patch eco/mask_model.patch
+METAL_ECO_PATCHES := $(ECO_PATCHES) eco/mask_rtl.patch eco/mask_tb.patch eco/mask_model.patch eco/axi_reset_rtl.patch \
+  eco/axi_reset_tb.patch
 METAL_ECO_SOURCES_STAMP := $(METAL_ECO_SRC)/tests/cases/workload_meta.txt
 
 .PHONY: metal-eco-sources metal-eco-check-sources signoff-function-metal-eco-top

@@ -12,17 +12,21 @@ gds = "build/metal_eco/essence_bf/final/essence_bf.gds"
 
 # Release 1.5's routed top is the start. The change is made in the metal and via layers alone: every
 # cell, fill included, keeps its master and place, and the mask's register and gates are spare cells
-# of group 01. Only the nets that the change connects are routed again, which touches M1 to M7; the
-# supply layers M8 and M9 and the vias V7 and V8 keep every shape. Three registers get a new next state: the status
-# bit (its set term is gated by the mask), the read-data register's bit 2 (it reads the mask back)
-# and the feeder register after the mask register in its scan chain (its scan input). The netlist is
-# left out, because the change rewires released pins.
+# of group 01, the AXI4-Lite reset's gates spare cells of group 00. Only the nets that the change
+# connects are routed again, which touches M1 to M7; the supply layers M8 and M9 and the vias V7 and
+# V8 keep every shape. The mask gives three registers a new next state: the status bit (its set term
+# is gated by the mask), the read-data register's bit 2 (it reads the mask back) and the feeder
+# register after the mask register in its scan chain (its scan input). The AXI4-Lite slave now
+# restarts from the reset synchronizer's output, which changes the next state of its registers and
+# the readies, and its response valids at the pins are gated by that output. The netlist is left
+# out, because the change rewires released pins.
 [frozen]
 start = "build/eco/essence_bf/final/essence_bf.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers", "logic"]
 layers = ["M8", "M9", "V7", "V8"]
-except = ["u_register_port.saturated*", "u_register_port.acknowledge_read_data[2]*", "u_feeder.lane_i[39]*", "spare_01_sdf_0"]
-reason = "saturated: its set term is gated by the mask; acknowledge_read_data[2]: it reads the mask back at control bit 2; lane_i[39]: its scan input now comes from the mask register, which is stitched after lane_q[38] on the same clock leaf; spare_01_sdf_0: the mask register, a spare flop now clocked from the leaf of upstream_enable. The eight spare gates that build the mask's load and reset, the set gate and the read-back term keep their masters and places and are not registers, so the comparison counts no change at them"
+except = ["u_register_port.saturated*", "u_register_port.acknowledge_read_data[2]*", "u_feeder.lane_i[39]*", "spare_01_sdf_0",
+  "u_axi_lite_slave.*", "s_axi_awready", "s_axi_wready", "s_axi_arready", "s_axi_bvalid", "s_axi_rvalid"]
+reason = "saturated: its set term is gated by the mask; acknowledge_read_data[2]: it reads the mask back at control bit 2; lane_i[39]: its scan input now comes from the mask register, which is stitched after lane_q[38] on the same clock leaf; spare_01_sdf_0: the mask register, a spare flop now clocked from the leaf of upstream_enable. The eight spare gates that build the mask's load and reset, the set gate and the read-back term keep their masters and places and are not registers, so the comparison counts no change at them; u_axi_lite_slave.*: every register of the slave restarts from the AXI4-Lite reset synchronizer's output, one edge before its reset register, and the readies and the request fields behind them follow; s_axi_awready, s_axi_wready, s_axi_arready: 0 from that output on; s_axi_bvalid, s_axi_rvalid: the response valid registers gated by that output, as the AXI4-Lite reset rule asks. The five spare gates of group 00 that build the restart and the gated valids are not registers either"
 
 [power]
 from_ns = 2243.631
