@@ -1,7 +1,7 @@
 Essence-BF design review
 ========================
 
-The plan was reviewed against the specification's targets by working concrete cases through it, and each fault found was fixed in the plan. Rows 1 to 17 are the faults found in the first plan. Rows 18 to 22 are the cases worked through the change that passes the lane through the tiles. Rows 23 to 26 are faults that the testbench, the top's first placement and its floorplan found after the first synthesis. Rows 28 to 31 are the case worked through the saturation status change and the findings of the review of release 1.4. Rows 32 to 36 are the cases worked through the saturation mask as a metal-only change on release 1.5's layout, and rows 37 to 40 the findings of the review of release 1.5. Where a later change altered a first fix, the row gives the fix as it now stands.
+The plan was reviewed against the specification's targets by working concrete cases through it, and each fault found was fixed in the plan. Rows 1 to 17 are the faults found in the first plan. Rows 18 to 22 are the cases worked through the change that passes the lane through the tiles. Rows 23 to 26 are faults that the testbench, the top's first placement and its floorplan found after the first synthesis. Rows 28 to 31 are the case worked through the saturation status change and the findings of the review of release 1.4. Rows 32 to 36 are the cases worked through the saturation mask as a metal-only change on release 1.5's layout, and rows 37 to 40 the findings of the review of release 1.5. Rows 41 to 45 are the findings of the review of release 1.6 that reach the layout and the cases worked through their change. Where a later change altered a first fix, the row gives the fix as it now stands.
 
 "Bench" names a run of the top-level testbench (``bench run test=NAME``). The floorplan target script runs as ``make check-floorplan``, the four-state reset simulation as ``make four-state-reset`` and the scan shift simulation as ``make scan-shift-tile``. Global-route congestion is reported by the top's route stage, and the first synthesis is recorded in runs/first-synthesis.rst.
 
@@ -214,3 +214,28 @@ The plan was reviewed against the specification's targets by working concrete ca
      - minor
      - Each figure names its layout: 2.7 ps on the released layout, 3.2 ps on release 1.5's ECO layout.
      - README, section Status; runs/release-1.5.rst
+   * - 41
+     - During an AXI4-Lite reset ``s_axi_bvalid`` and ``s_axi_rvalid`` stayed 1 after edges α, α+1 and α+2, because the slave cleared them from the register after the synchronizer. A master whose ready was 1 then completed a response handshake inside the reset, against the AXI reset rule.
+     - serious
+     - The valids at the pins are gated by the synchronizer's output, so they are 0 from α+1, and the slave restarts from that output at α+2, so it counts no handshake while the valids are masked. Made in the metal and via layers with five spare cells of group 00.
+     - bench run test=resets_axi (directed tests reset_held_response, reset_ready_alpha1, reset_late_ready), the sign-off of ``essence_bf_metal_eco``
+   * - 42
+     - A response that reaches the slave at α+1 is loaded there, since nothing in the slave knows of the reset at that edge, while its valid is already masked. ``s_axi_bresp``, or ``s_axi_rresp`` and ``s_axi_rdata``, then change with the valid at 0.
+     - minor
+     - None in the design: only the synchronizer's first stage knows of the reset at α+1, and it must feed nothing but the second. The interface states the load at α+1 as part of the reset's timing.
+     - bench run test=resets_axi (directed test reset_masked_response)
+   * - 43
+     - Each gated valid is the AND of two registers on ``axi_clk``, so at α+1 it can pulse briefly when its register rises at the same edge as the synchronizer's output.
+     - minor
+     - None: the pulse settles within the output's timing budget, long before the next ``axi_clk`` edge at which the master samples it, as for any synchronous output.
+     - the sign-off's timing of the AXI4-Lite outputs
+   * - 44
+     - Two hold-audit reasons of the top, ``_*_/B1`` and ``_2*_/A``, matched the B1 and A pins of every unnamed cell, so a hold buffer on any such end passed with a reason that is not true of it.
+     - serious
+     - Each reason names its ends pin by pin: the feeder's load multiplexers fed from a sample port, and the SRAM write data inputs, as the audit of the final layouts finds them.
+     - the hold audit of each final top (make reports, eco-reports, metal-eco-reports)
+   * - 45
+     - The interface's AXI4-Lite reset section gave the valids 0 from α+3 and a handshake at α+2, the timing of the fault in row 41, and did not give the edge at which the responses become OKAY.
+     - minor
+     - The section gives the new timing once, with the edge of OKAY (α+2), and the integration notes describe the reset with it.
+     - bench run test=resets_axi

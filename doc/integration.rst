@@ -264,7 +264,7 @@ Each block needs the upstream partial beam of a channel a little before or well 
 
 A block drives channel c on its ring output in the cycle ending 10 edges after it captured the samples of c. With r register stages on the ring between two blocks, the next block captures ring channel c at t + 10 + r, where t is the first block's sample capture edge. The window then requires the next block's samples of channel c to come 7 + r to 518 + r cycles after the first block's. The chip's sample distribution must delay each block's samples by such a step behind the previous block's. A step of 7 + r plus a few cycles keeps the ring buffer nearly empty.
 
-Both streams must come in pairs, an even channel followed directly by its odd partner. The ring output of a block is in pairs if its sample input is.
+Both streams must come in pairs, an even channel followed by its odd partner, with or without idle beats between them. The ring output of a block is in pairs if its sample input is.
 
 The latency from the sample pins to the ring output pins is 10 cycles for every beam and part, in the hand-off's netlists and in the bench's workload run (the hand-off's ``reports/latency.rpt``).
 
@@ -309,7 +309,7 @@ Reset sequencing
 * At power-up, hold both resets low. ``axi_clk_out`` starts at the latest 5 ``clk`` edges into the first ``rst_n``, so ``s_axi_aresetn`` must stay low until 4 rising edges of ``axi_clk_out`` have passed.
 * Release them in either order. The slave takes no transfer until both resets are over.
 * After ``rst_n`` the block drops every channel for a few cycles, the control and status registers and all tracking registers are 0, and the products stay 0 until the first valid frame start. The first sample channel accepted is the one captured 5 edges after the first edge that samples ``rst_n`` high. Load the tracking registers and then set ``upstream_enable``.
-* ``s_axi_aresetn`` alone resets only the slave. The ring keeps running with its registers as they were, and a transfer already accepted still takes effect, though its response is lost.
+* ``s_axi_aresetn`` alone resets only the slave. The ring keeps running with its registers as they were, and a transfer already accepted still takes effect, though its response is lost. The readies, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0 from the second rising edge of ``axi_clk_out`` that samples ``s_axi_aresetn`` low, so a response handshake completes at that edge at the latest, and the responses are OKAY from the edge after it.
 * ``rst_n`` alone keeps ``axi_clk_out`` running. A transfer that it overlaps answers SLVERR unless it completed first.
 
 Both resets are synchronized inside the block, so they can be driven from any clock or none.
@@ -341,7 +341,7 @@ Scan and test
      - 5 ns
      - one or more clock pulses between shifts
 
-``test_mode`` forces every clock gate on, the ``axi_clk`` divider's gate included, so ``axi_clk_out`` follows ``clk`` in test. Chain j runs through a segment of the top's own flops and then through chain j mod 4 of tile j div 4 and of tile (j div 4)+4. Every chain holds 2,069 or 2,070 flops: 319 or 320 of the top and 875 in each of its two tiles (the top's scan stage report). A shift therefore takes 2,070 ``clk`` cycles. The scan ports take the sample and ring budgets in both modes. ``scan_en`` and ``test_mode`` must be steady before the first ``clk`` edge of a mode, since each mode's timing holds them constant.
+``test_mode`` forces every clock gate on, the ``axi_clk`` divider's gate included, so ``axi_clk_out`` follows ``clk`` in test. Chain j runs through a segment of the top's own flops and then through chain j mod 4 of tile j div 4 and of tile (j div 4)+4. Every chain holds 2,075 to 2,082 flops: 319 to 324 of the top and 878 or 879 in each of its two tiles (the scan chain reports of the released top and tile). A shift therefore takes 2,082 ``clk`` cycles, the length of chain 15. The scan ports take the sample and ring budgets in both modes. ``scan_en`` and ``test_mode`` must be steady before the first ``clk`` edge of a mode, since each mode's timing holds them constant.
 
 SRAM model
 ----------

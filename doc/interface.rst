@@ -539,7 +539,7 @@ Responses
      - SLVERR
      - no write takes effect, ``s_axi_rdata`` = 0
 
-While its valid is 0, each of ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` keeps the value of the last response. The AXI4-Lite reset sets both responses to OKAY and leaves ``s_axi_rdata`` as it is, also when it drops a read response, so ``s_axi_rdata`` is unknown only until the first read response. ``s_axi_awprot`` and ``s_axi_arprot`` are ignored.
+While its valid is 0, each of ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` keeps the value of the last response loaded, which can be one that the AXI4-Lite reset dropped (see AXI4-Lite reset). That reset sets both responses to OKAY at edge α+2 and leaves ``s_axi_rdata`` as it is, so ``s_axi_rdata`` is unknown only until the first read response. ``s_axi_awprot`` and ``s_axi_arprot`` are ignored.
 
 Resets
 ------
@@ -583,7 +583,7 @@ What is seen at the pins:
 * After the reset every tracking register, active copy and pending bit is 0, phase defined is clear, control and status are 0, and every address of the ring buffer is unwritten. Products stay 0 until the first valid frame start.
 * ``axi_clk`` keeps running.
 
-The AXI4-Lite slave sees the core reset through a register on ``axi_clk`` that samples the synchronizer's output. Let x be the first ``axi_clk`` edge at or after a+2. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 from x on, so no address handshake completes after x until the reset is over. The register port enters reset at a+4, after the last edge at which a handshake can complete, so no transfer is accepted while the logic behind the port is in reset. At x+2 a transfer that still waits for the core answers SLVERR with read data 0, and the slave returns to idle. After the reset a ready can rise at the first ``axi_clk`` edge at or after R+4 at the earliest.
+The AXI4-Lite slave sees the core reset through a register on ``axi_clk`` that samples the synchronizer's output. Let x be the first ``axi_clk`` edge at or after a+2. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 from x on, so no address handshake completes after x until the reset is over. The register port enters reset at a+4, after the last edge at which a handshake can complete, so no transfer is accepted while the logic behind the port is in reset. At x+2 a transfer that still waits for the core answers SLVERR with read data 0, and the slave returns to idle. After the reset the slave, when idle, decides again from the first ``axi_clk`` edge at or after R+4.
 
 A transfer accepted at edge A, with ``rst_n`` alone, answers normally if the slave sees the core's acknowledge at x or earlier:
 
@@ -612,19 +612,21 @@ A transfer accepted at edge A, with ``rst_n`` alone, answers normally if the sla
 AXI4-Lite reset
 ~~~~~~~~~~~~~~~
 
-Let α be the first ``axi_clk`` edge that samples ``s_axi_aresetn`` low and Ω the first that samples it high again, counted in ``axi_clk`` cycles (Ω >= α+4). The slave is held in reset at the ``axi_clk`` edges α+3 to Ω+2. As AXI requires, the master holds its valid signals at 0 while ``s_axi_aresetn`` is low.
+Let α be the first ``axi_clk`` edge that samples ``s_axi_aresetn`` low and Ω the first that samples it high again, counted in ``axi_clk`` cycles (Ω >= α+4). The slave is held in reset at the ``axi_clk`` edges α+2 to Ω+2. As AXI requires, the master holds its valid signals at 0 while ``s_axi_aresetn`` is low, and the slave holds ``s_axi_bvalid`` and ``s_axi_rvalid`` at 0.
 
-* From edge α+2 the ready signals are 0, and from edge α+3 ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0.
-* A transfer accepted before the reset is still executed by the core, because the core sees the request at the first ``clk`` edge after acceptance. Its response is lost unless its handshake completed at α+2 or earlier.
+* From edge α+1 the ready signals, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0. A response handshake therefore completes at α+1 at the latest, and none completes after it until the reset is over, whatever ``s_axi_bready`` and ``s_axi_rready`` do.
+* A response that the slave takes from the core at α+1 is loaded with its valid at 0, so ``s_axi_bresp``, or ``s_axi_rresp`` and ``s_axi_rdata``, take its values at α+1. Otherwise they keep the last response's values.
+* From edge α+2 ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY, and ``s_axi_rdata`` keeps its value.
+* A transfer accepted before the reset is still executed by the core, because the core sees the request at the first ``clk`` edge after acceptance. Its response is lost unless its handshake completed at α+1 or earlier.
 * Tracking, control and status registers are unchanged. The ring output is unaffected.
 * The slave can raise a ready at edge Ω+3 at the earliest, and accept at Ω+4.
 
-At power-up ``axi_clk`` starts at ``clk`` edge a+4 of the first ``rst_n``, and its first edge is α. So ``s_axi_aresetn`` must be low over at least the first 4 ``axi_clk`` edges.
+At power-up ``axi_clk`` runs by ``clk`` edge a+5 of the first ``rst_n`` (see Clocks), and ``s_axi_aresetn`` must stay low until 4 of its edges have passed.
 
 Both resets
 ~~~~~~~~~~~
 
-Each reset does its own part as above, and the slave takes no transfer while either is in effect. A transfer in flight follows the core reset's table until the AXI reset reaches the slave at α+3, and from then on its response is lost. Every register ends at its reset value either way. After both resets every output port except ``s_axi_rdata`` has a known value. The ready and valid outputs are 0, the responses are OKAY, the ring output is 0, ``scan_out`` is 0 and ``axi_clk_out`` runs.
+Each reset does its own part as above, and the slave takes no transfer while either is in effect. A transfer in flight follows the core reset's table until α+1, the last edge at which its response handshake can complete, and from then on its response is lost. Every register ends at its reset value either way. After both resets every output port except ``s_axi_rdata`` has a known value. The ready and valid outputs are 0, the responses are OKAY, the ring output is 0, ``scan_out`` is 0 and ``axi_clk_out`` runs.
 
 Tile ports
 ----------
@@ -735,12 +737,12 @@ Timing at the tile's pins, with s the edge at which the tile registers a lane va
 
 * ``lane_out_*`` changes at s.
 * The tracking rules above apply at s, with ``lane_in_valid``, ``lane_in_frame_start`` and ``lane_in_apply_hold`` in place of the sample pins and the control register.
-* A write (``lane_in_reg_write`` with select bit 0) lands in the shadow at s. A read (``lane_in_reg_read`` with select bit 0) puts the shadow value on ``read_out_data`` with ``read_out_valid`` = 1 at s. A read and a write of the same register at the same edge return the value before the write. At any other edge ``read_out_*`` copies ``read_in_*``. Only one read is outstanding at a time.
+* A write (``lane_in_reg_write`` with select bit 0) lands in the shadow at s. A read (``lane_in_reg_read`` with select bit 0) puts the shadow value on ``read_out_data`` with ``read_out_valid`` = 1 at s. A read and a write of the same register at the same edge return the value before the write. At any other edge ``read_out_*`` copies ``read_in_*``. Only one read is outstanding at a time. A read of a beam at or above ``BEAMS`` answers with data 0, and a write there changes nothing.
 * The products of the channel registered at s change at s+3. They are not specified for a channel with ``lane_in_valid`` = 0.
 
 The top drives tile 0 (antennas 0 to 3 in slots 0 to 3) and tile 4 (antennas 4 to 7) from the feeder, so tile c sees a channel c edges after tile 0, and tile c+4 c edges after tile 4. Column c's products of the channel captured at edge t change at t+c+4.
 
-The tile registers its ``rst_n`` once, so its logic is reset at the edge after each edge that samples the pin low. One such edge is enough. It clears the shadow, active and pending registers, the phase register, phase defined, ``lane_out_valid``, ``lane_out_frame_start``, ``lane_out_apply_hold``, ``lane_out_reg_write``, ``lane_out_reg_read`` and ``read_out_valid``. Every clock gate's enable includes the reset, so gated registers clear too. Other lane fields and the sample and weight registers are not reset.
+The tile registers its ``rst_n`` once, so its logic is reset at the edge after each edge that samples the pin low. One such edge is enough. It clears the shadow, active and pending registers, the phase register, phase defined, ``lane_out_valid``, ``lane_out_frame_start``, ``lane_out_apply_hold``, ``lane_out_reg_write``, ``lane_out_reg_read`` and ``read_out_valid``. Every clock gate's enable includes the reset, so gated registers clear too. Other lane fields and the sample and weight registers are not reset. The products of channels registered before a reset edge are not specified.
 
 Scan and test
 -------------
@@ -749,10 +751,15 @@ In shift mode ``test_mode`` is 1 and ``scan_en`` is 1, and ``clk`` runs at 5 ns.
 
 While ``scan_en`` is 1 the sticky status bits (underrun, unpaired and saturated) have no defined value. After scan the next ``rst_n`` defines them again.
 
+Changes from release 1.6
+------------------------
+
+In release 1.6 the slave is held in reset from edge α+3, its readies are 0 from α+2 and its response valids from α+3, so a response handshake can complete at α+2, and the responses become OKAY at α+3. Everything else is as in release 1.6.
+
 Changes from release 1.5
 ------------------------
 
-This interface describes the design with the change of *Essence-BF change request: saturation mask*, made in the metal and via layers on the release 1.5 layout. It differs from release 1.5 in control bit 2 alone. In release 1.5 that bit reads 0 and writing it has no effect, the read-as-0 field of the control register is bits 31:2, and every clamped channel sets ``saturated``. Everything else, the event delay of ``saturated`` included, is as in release 1.5.
+This interface describes the design with the change of *Essence-BF change request: saturation mask* and the AXI4-Lite reset timing above, both made in the metal and via layers on the release 1.5 layout. Besides the AXI4-Lite reset timing, it differs from release 1.5 in control bit 2 alone. In release 1.5 that bit reads 0 and writing it has no effect, the read-as-0 field of the control register is bits 31:2, and every clamped channel sets ``saturated``. Everything else, the event delay of ``saturated`` included, is as in release 1.5.
 
 Changes from release 1.4
 ------------------------

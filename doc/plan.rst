@@ -418,7 +418,7 @@ Resets
 The minimum lengths cover every pipeline and handshake that a reset must clear:
 
 * ``rst_n``, 8 ``clk`` cycles. The AXI4-Lite slave must see the core reset at an ``axi_clk`` edge (at least 2 cycles) and drop a waiting request, up to 5 edges after the first edge that samples ``rst_n`` low, before the register port leaves reset. The register port must drop its acknowledge, and every gated register needs one edge with its gate open. The delay of the tile's reset tree does not shorten the pulse.
-* ``s_axi_aresetn``, 4 ``axi_clk`` cycles. The slave resets in one edge, but a tracking read accepted just before the reset still runs in the core and finishes up to 10 ``clk`` cycles after acceptance. With 4 cycles the next acceptance comes at least 16 ``clk`` cycles after the last, when the core has finished it.
+* ``s_axi_aresetn``, 4 ``axi_clk`` cycles. The slave takes its valids low from the synchronizer's output and resets one edge later, but a tracking read accepted just before the reset still runs in the core and finishes up to 10 ``clk`` cycles after acceptance. With 4 cycles the next acceptance comes at least 14 ``clk`` cycles after the last, when the core has finished it.
 
 Scan
 ----

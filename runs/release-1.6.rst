@@ -26,79 +26,79 @@ The steps ran in two lanes (runs/ci-time.rst): the layouts and then the sign-off
      - 14:17:47
      - 14:17:49
      - 0:02
-     - failed
+     - passed
    * - ``layout-tile``
      - 1
      - 14:17:47
      - 14:19:49
      - 2:02
-     - failed
+     - passed
    * - ``scan-cells``
      - 2
      - 14:19:49
      - 14:19:52
      - 0:03
-     - failed
+     - passed
    * - ``layout-top-place``
      - 1
      - 14:19:49
      - 14:21:33
      - 1:44
-     - failed
+     - passed
    * - ``signoff-tile``
      - 2
      - 14:19:52
      - 14:39:46
      - 19:54
-     - failed
+     - passed
    * - ``layout-top``
      - 1
      - 14:21:33
      - 14:29:58
      - 8:25
-     - failed
+     - passed
    * - ``layout-eco``
      - 1
      - 14:29:58
      - 14:33:06
      - 3:08
-     - failed
+     - passed
    * - ``layout-metal``
      - 1
      - 14:33:06
      - 14:33:50
      - 0:44
-     - failed
+     - passed
    * - ``metal-eco-synth-top``
      - 1
      - 14:33:50
      - 14:33:56
      - 0:06
-     - failed
+     - passed
    * - ``signoff-eco-tile``
      - 1
      - 14:33:56
      - 14:53:55
      - 19:59
-     - failed
+     - passed
    * - ``signoff-top``
      - 2
      - 14:39:46
      - 15:11:51
      - 32:05
-     - failed
+     - passed
    * - ``signoff-metal-eco-top``
      - 1
      - 14:53:55
      - 15:26:28
      - 32:33
-     - failed
+     - passed
    * - ``handoff-released``
      - 2
      - 15:11:51
      - 15:42:10
      - 30:19
-     - failed
+     - passed
    * - ``metal-eco-reports``
      - 1
      - 15:26:28
@@ -110,67 +110,67 @@ The steps ran in two lanes (runs/ci-time.rst): the layouts and then the sign-off
      - 15:42:10
      - 16:17:25
      - 35:15
-     - failed
+     - passed
    * - ``eco-reports``
      - 2
      - 16:17:25
      - 17:06:10
      - 48:45
-     - failed
+     - passed
    * - ``reports``
      - 1
      - 16:21:31
      - 16:28:41
      - 7:10
-     - failed
+     - passed
    * - ``power-full-rate``
      - 1
      - 16:28:41
      - 16:39:19
      - 10:38
-     - failed
+     - passed
    * - ``timing-correlation``
      - 1
      - 16:39:19
      - 16:39:41
      - 0:22
-     - failed
+     - passed
    * - ``equiv-tile``
      - 1
      - 16:39:41
      - 16:42:37
      - 2:56
-     - failed
+     - passed
    * - ``equiv-top``
      - 1
      - 16:42:37
      - 16:42:54
      - 0:17
-     - failed
+     - passed
    * - ``equiv-top-fault-sim``
      - 1
      - 16:42:54
      - 16:43:12
      - 0:18
-     - failed
+     - passed
    * - ``scan-shift-tile``
      - 1
      - 16:43:12
      - 16:43:16
      - 0:04
-     - failed
+     - passed
    * - ``scan-shift-top``
      - 1
      - 16:43:16
      - 16:43:35
      - 0:19
-     - failed
+     - passed
    * - ``check-floorplan``
      - 1
      - 16:43:35
      - 16:43:42
      - 0:07
-     - failed
+     - passed
 
 Verdicts
 --------
