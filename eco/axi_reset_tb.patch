@@ -171,7 +171,7 @@
  always @(negedge clk) begin
    if (reference_running) begin
      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, ring_out_valid, axi_clk_out})) begin
-@@ -1190,21 +1242,41 @@
+@@ -1190,21 +1242,42 @@
        end
      end
  
@@ -200,7 +200,8 @@
 +    // A response loaded at alpha+1 shows its code and data with the valid at 0. The reference
 +    // checks them against the transfer later, once the read data is known.
 +    begin
-+      int id = masked_transfer();
++      int id;
++      id = masked_transfer();
 +      if (id >= 0) begin
 +        transfers[id].masked = 1'b1;
 +        if (transfers[id].write) begin
