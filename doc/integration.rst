@@ -165,21 +165,21 @@ The timing views give the insertion delay of ``clk`` as its clock-tree arcs (ear
      - 292.3
      - 352.0
      - 340.6
-     - 352.6
-     - 316.1
+     - 352.7
+     - 316.2
      - 363.7
    * - TT
      - 235.9
      - 281.9
-     - 253.9
-     - 262.1
+     - 254.0
+     - 262.2
      - 251.0
      - 287.0
    * - FF
      - 196.3
      - 245.7
      - 207.9
-     - 214.1
+     - 214.2
      - 217.5
      - 247.7
 
@@ -555,10 +555,10 @@ The top carries 27 groups of the same mix, in the top's coordinates. Every stand
      - 154.71, 1.08 to 157.57, 1.89
      - RVT
 
-Spare cells used by the saturation mask
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Spare cells used by the metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.6 builds the saturation mask from nine cells of the top's group ``spare_01``, which stands in the west column beside the register port's read-data register (2 um away) and about 20 um below the clock leaf ``clknet_leaf_2_clknet_clk_west_1``, which clocks ``upstream_enable``, ``saturated``, ``underrun`` and ``unpaired``. Group ``spare_02`` is nearer that leaf but 37 um from the read-data register, and ``spare_00`` stands in the congested south-west corner. ``apply_hold`` is on the neighbouring leaf ``clknet_leaf_0_clknet_clk_west_2``.
+The metal-only change builds the saturation mask from nine cells of the top's group ``spare_01``, which stands in the west column beside the register port's read-data register (2 um away) and about 20 um below the clock leaf ``clknet_leaf_2_clknet_clk_west_1``, which clocks ``upstream_enable``, ``saturated``, ``underrun`` and ``unpaired``. Group ``spare_02`` is nearer that leaf but 37 um from the read-data register, and ``spare_00`` stands in the congested south-west corner. ``apply_hold`` is on the neighbouring leaf ``clknet_leaf_0_clknet_clk_west_2``.
 
 .. list-table::
    :header-rows: 1
@@ -576,12 +576,24 @@ Release 1.6 builds the saturation mask from nine cells of the top's group ``spar
    * - ``spare_01_nand2_0``, ``spare_01_inv_1``, ``spare_01_aoi21_0``, ``spare_01_xor2_0``
      - read-back: the control register's read select and the mask are added to the read-data register's bit 2 (the XOR2 with one input tied high inverts)
 
-Left for later changes are ``spare_01_sdf_1``, ``spare_01_buf_0``, ``spare_01_nand2_1``, ``spare_01_oai21_0``, ``spare_01_aoi22_0`` and ``spare_01_oai22_0`` with both tie cells, and every cell of the other 26 groups of the top and of the tile's 15 groups.
+The AXI4-Lite reset timing takes five cells of group ``spare_00``, which stands in the south-west corner of the west column, about 8 um north of the slave and its reset synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - use
+   * - ``spare_00_inv_1``, ``spare_00_nand2_0``, ``spare_00_inv_0``
+     - restart of the slave: the reset register's output ORed with the synchronizer's, which drives the 13 gates that the reset register drove
+   * - ``spare_00_nor2_0``, ``spare_00_nor2_1``
+     - ``s_axi_bvalid`` and ``s_axi_rvalid``: each response register gated by the synchronizer's output, ahead of its output buffer
+
+Left for later changes are ``spare_01_sdf_1``, ``spare_01_buf_0``, ``spare_01_nand2_1``, ``spare_01_oai21_0``, ``spare_01_aoi22_0`` and ``spare_01_oai22_0``, the 12 other cells of ``spare_00`` (both flops among them), each group's tie cells, and every cell of the other 25 groups of the top and of the tile's 15 groups.
 
 Using a spare in a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The saturation mask was made this way (``make metal-eco``, table ``flow/eco/saturation_mask.tsv``):
+The saturation mask and the AXI4-Lite reset timing were made this way (``make metal-eco``, tables ``flow/eco/saturation_mask.tsv`` and ``flow/eco/axi_reset.tsv``):
 
 1. Choose the nearest group whose flavour suits the path. A gate on a path with little slack should be taken from an LVT or SLVT group where there is one within reach. Check that a tapped net is not on a path with little slack: a long branch slows its driver.
 2. List every pin that changes and the net it joins. Inputs that the function leaves unused stay on their tie net: an XOR2 with one input still tied high is an inverter.

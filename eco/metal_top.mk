@@ -101,20 +101,31 @@ check-flow-metal-eco-top: $(METAL_TOP_DIR)/final/essence_bf.def
 	python3 scripts/check_flow.py --level essence_bf_metal_eco --summary $(METAL_TOP_DIR)/final/summary.rpt \
 	  --drc $(METAL_TOP_DIR)/final/drc.rpt --congestion $(METAL_TOP_DIR)/eco/congestion_change.rpt
 
-# PICTURE
-# The west column around the change, with the used spare cells and the change's wires drawn on it.
+# PICTURES
+# The west column around each change, with the used spare cells and the change's wires drawn on it:
+# the mask by spare group 01, the AXI4-Lite reset by group 00 and the slave in the south-west corner.
 METAL_PICTURE := doc/images/essence_bf_metal_eco.png
 METAL_PICTURE_AREA := 0 42 6 72
+METAL_AXI_PICTURE := doc/images/essence_bf_metal_eco_axi.png
+METAL_AXI_PICTURE_AREA := 0 0 6 18
 METAL_PICTURE_RESOLUTION := 0.01
 
 .PHONY: picture-metal-eco-top
-picture-metal-eco-top: $(METAL_PICTURE)
+picture-metal-eco-top: $(METAL_PICTURE) $(METAL_AXI_PICTURE)
 
-$(METAL_PICTURE): $(METAL_TOP_DIR)/final/essence_bf.def flow/eco/metal_image.tcl flow/eco/metal_picture_marks.py
-	mkdir -p $(@D)
-	IMAGE_DEF=$< IMAGE=$(METAL_TOP_DIR)/final/essence_bf_metal_full.png IMAGE_AREA="$(METAL_PICTURE_AREA)" \
+# $(1) picture, $(2) area in um
+define metal_picture
+	mkdir -p $(dir $(1))
+	IMAGE_DEF=$< IMAGE=$(METAL_TOP_DIR)/final/$(basename $(notdir $(1)))_full.png IMAGE_AREA="$(2)" \
 	IMAGE_RESOLUTION=$(METAL_PICTURE_RESOLUTION) TILE_LEF=$(ECO_TOP_TILE_LEF) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/eco/metal_image.tcl > $(METAL_TOP_DIR)/final/image.log 2>&1
 	$(PYTHON) flow/eco/metal_picture_marks.py --def $< --nets $(METAL_TOP_DIR)/eco/nets.rpt --change $(METAL_CHANGE) \
-	  $(addprefix --lef ,$(TILE_LEFS)) --image $(METAL_TOP_DIR)/final/essence_bf_metal_full.png \
-	  --area "$(METAL_PICTURE_AREA)" --um-per-pixel $(METAL_PICTURE_RESOLUTION) --width 360 --convert $(IMAGEMAGICK) --out $@
+	  $(addprefix --lef ,$(TILE_LEFS)) --image $(METAL_TOP_DIR)/final/$(basename $(notdir $(1)))_full.png \
+	  --area "$(2)" --um-per-pixel $(METAL_PICTURE_RESOLUTION) --width 360 --convert $(IMAGEMAGICK) --out $(1)
+endef
+
+$(METAL_PICTURE): $(METAL_TOP_DIR)/final/essence_bf.def flow/eco/metal_image.tcl flow/eco/metal_picture_marks.py
+	$(call metal_picture,$@,$(METAL_PICTURE_AREA))
+
+$(METAL_AXI_PICTURE): $(METAL_TOP_DIR)/final/essence_bf.def flow/eco/metal_image.tcl flow/eco/metal_picture_marks.py
+	$(call metal_picture,$@,$(METAL_AXI_PICTURE_AREA))

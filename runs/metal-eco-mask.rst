@@ -16,7 +16,7 @@ The router holds a net's wires only where they are special wiring. The stage the
 Choices
 -------
 
-The mask register must hang on the ``clk`` leaf of ``upstream_enable``. In release 1.5 that is ``clknet_leaf_2_clknet_clk_west_1`` (22 sinks, y 63.7 to 69.4 um in the west column), which also clocks ``saturated``, ``underrun`` and ``unpaired``. ``apply_hold`` is on the neighbouring leaf ``clknet_leaf_0_clknet_clk_west_2``, so no single leaf clocks both. Group ``spare_01`` stands 2 um from the read-data register's bit 2 and its AO32, 7 um from the status bit's AO32, and about 20 um below the leaf. Group ``spare_02`` is 14 um above the leaf but 37 um from the read-data register, and ``spare_00`` stands in the congested south-west corner. Nine of spare_01's 17 cells carry the change (*Essence-BF integration notes*, section Spare cells used by the saturation mask).
+The mask register must hang on the ``clk`` leaf of ``upstream_enable``. In release 1.5 that is ``clknet_leaf_2_clknet_clk_west_1`` (22 sinks, y 63.7 to 69.4 um in the west column), which also clocks ``saturated``, ``underrun`` and ``unpaired``. ``apply_hold`` is on the neighbouring leaf ``clknet_leaf_0_clknet_clk_west_2``, so no single leaf clocks both. Group ``spare_01`` stands 2 um from the read-data register's bit 2 and its AO32, 7 um from the status bit's AO32, and about 20 um below the leaf. Group ``spare_02`` is 14 um above the leaf but 37 um from the read-data register, and ``spare_00`` stands in the congested south-west corner. Nine of spare_01's 17 cells carry the change (*Essence-BF integration notes*, section Spare cells used by the metal-only change).
 
 The logic follows the released gates of ``upstream_enable``. Its AO32 takes the control register's load enable (``_25079_``, which the core reset also raises) and its complement (``_25080_``), so the mask's next state is AO22(load, bit 2 of the write data gated by the core reset through a NOR2, complement of load, mask). The status bit's AO32 has the core reset's complement on A1 and B1. B1 of its set term moves to a NOR2 of the core reset and the mask. The read-data register's bit 2 takes, on A1 of its AO32, the released value ORed with the control read select and the mask (NAND2 and inverter for the select, AOI21, and the XOR2 with one input still tied high as inverter).
 
