@@ -698,14 +698,15 @@ Release 1.4's top came to 65.6% against the 66% of its floorplan, 0.3 points bel
 Metal-only change on the layout
 -------------------------------
 
-The saturation mask is made on release 1.5's routed top in the metal and via layers alone: every cell keeps its master and its place, fill included, the mask's register and gates are spare cells, and only the nets that the change connects are routed again. The tile does not change. ``make metal-eco-start`` first checks the rebuilt final DEF, netlist and GDS of release 1.5's top against the hashes in eco/metal_start.sha256, taken from release 1.5's release build.
+The saturation mask and the AXI4-Lite reset timing are made on release 1.5's routed top in the metal and via layers alone, in one stage: every cell keeps its master and its place, fill included, the new register and gates are spare cells, and only the nets that the change connects are routed again. The tile does not change. ``make metal-eco-start`` first checks the rebuilt final DEF, netlist and GDS of release 1.5's top against the hashes in eco/metal_start.sha256, taken from release 1.5's release build.
 
 * The change is a table of pins and the nets they join (``flow/eco/saturation_mask.tsv``), written from the released gates of ``upstream_enable``: the mask's next state is the same 2:1 choice on the control register's load enable, its reset the same core reset, its read-back an OR term on bit 2 of the read-data register, and the status bit's set term gains the mask through the enable that already carries the core reset.
 * All nine cells come from group ``spare_01`` beside the register port. The mask register hangs on ``clknet_leaf_2_clknet_clk_west_1``, the ``clk`` leaf of ``upstream_enable``, ``saturated``, ``underrun`` and ``unpaired``, and joins the scan chain between two flops of that leaf.
+* The AXI4-Lite reset's table (``flow/eco/axi_reset.tsv``) follows after the mask's. The slave's 13 gates that read the reset register's output read its OR with the synchronizer's output instead (inverter, NAND2 and an INVx2 to drive them), and each response valid's output buffer takes a NOR2 of the response register and the synchronizer's output. The five cells come from group ``spare_00``, 8 um north of the slave.
 * The router holds only special wiring, so the stage (``make metal-eco-top``) reads the released DEF in a session of its own, turns every wire that the change does not touch into special wiring, and routes the changed nets alone on M2 to M5. Their wiring is spliced into the released DEF, and the released final stage reads the result.
 * Setup at SS and hold at FF must keep release 1.5's margins (10 ps for setup, 8 ps for hold) with no cell added. A tapped net's new branch loads its driver, so the taps avoid drivers on paths with little slack.
 
-The metal-only configuration keeps ports, pins, pin order, outline, placement, clock tree, base layers and logic, with the status bit, bit 2 of the read-data register, the register after the mask register in its scan chain and the mask register as exceptions. Its netlist cannot be kept, because released pins move to the change's nets. Its ``layers`` hold what the change leaves untouched: the supply layers M8 and M9 and the vias V7 and V8. The changed nets lose their released wires as a whole, which reached up to M7.
+The metal-only configuration keeps ports, pins, pin order, outline, placement, clock tree, base layers and logic, with the status bit, bit 2 of the read-data register, the register after the mask register in its scan chain, the mask register, every register of the AXI4-Lite slave and its ready and valid outputs as exceptions. Its netlist cannot be kept, because released pins move to the change's nets. Its ``layers`` hold what the change leaves untouched: the supply layers M8 and M9 and the vias V7 and V8. The changed nets lose their released wires as a whole, which reached up to M7.
 
 Change from the first plan
 --------------------------
