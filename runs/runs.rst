@@ -766,3 +766,13 @@ One row per run that decided something; each has a record beside this table. Sla
      - 0 (change's route)
      - 0
      - 3,729 / 3,960
+   * - axi-reset, the AXI4-Lite reset's rows after the mask's in the metal-only stage, trial sign-off in three runs
+     - top
+     - ba10218 to 53bc06b
+     - metal-only stage, final stage and GDS; every check of essence_bf_metal_eco passes, the function checks after the bench fix of a37708f
+     - +10.2 (flow), +8.8 (sign-off)
+     - 0
+     - +8.3
+     - 0 (change's route)
+     - 0
+     - 3,959.8
