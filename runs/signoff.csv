@@ -68,7 +68,7 @@ essence_bf_metal_eco,hold_slack_ns,0.008311
 essence_bf_metal_eco,max_delays_ns,0.709
 essence_bf_metal_eco,period_ns,0.709
 essence_bf_metal_eco,power_mw,205.581
-essence_bf_metal_eco,setup_slack_ns,0.008782
-essence_bf_metal_eco,synth_cells,21656
+essence_bf_metal_eco,setup_slack_ns,0.00878
+essence_bf_metal_eco,synth_cells,21524
 essence_bf_metal_eco,timed_endpoints,25378
-essence_bf_metal_eco,wire_length_um,356037
+essence_bf_metal_eco,wire_length_um,356102
