@@ -1,3 +1,108 @@
+Release 1.7
+===========
+
+Release 1.7 of Essence-BF mends the AXI4-Lite reset: the slave's response valids are 0 from the
+second ``axi_clk`` edge of the reset, α+1, where release 1.6 held a waiting response up to α+3, and
+the slave counts no response handshake while they are masked. It is made in the metal-only stage
+on release 1.5's routed top, after the saturation mask of release 1.6, so that one stage makes both
+changes from release 1.5's spare cells: the mask's nine of group ``spare_01`` and the reset's five
+of group ``spare_00``. Every cell keeps its master and its place, fill included, and the tile is
+release 1.5's. The hold-audit reasons of the top now name their ends pin by pin. Its layouts, the
+sign-off runs of the five configurations, the equivalence proofs, the hand-off views, the project's
+own reports and the scan shift simulations come from one run of ``make signoff`` on a clean
+checkout of commit 53bc06b, with an empty build folder and 8 threads (runs/release-1.7.rst).
+It ended with exit 0 after 128 minutes, every one of its 25 steps passed, and all five configurations gave SIGNOFF PASS.
+The commits after 53bc06b change only documents and the run records. Release 1.6 (commit
+8a3ff62) is the previous release, and its top, the mask alone, builds at that commit.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - sign-off verdict
+     - power over the stream (ceiling)
+     - static drop (limit)
+   * - ``bf_tile`` (release 1.4, rebuilt)
+     - SIGNOFF PASS, 28 checks
+     - 15.89 mW (16.5 mW)
+     - 0.66% (1.0%)
+   * - ``essence_bf`` (release 1.4, rebuilt)
+     - SIGNOFF PASS, 30 checks
+     - 205.46 mW (210.0 mW)
+     - VDD 1.56%, VSS 1.45% (2.0%)
+   * - ``bf_tile_eco`` (release 1.5, rebuilt)
+     - SIGNOFF PASS, 29 checks
+     - 15.89 mW (16.5 mW)
+     - 0.66% (1.0%)
+   * - ``essence_bf_eco`` (release 1.5, rebuilt)
+     - SIGNOFF PASS, 31 checks
+     - 205.57 mW (210.0 mW)
+     - VDD 1.56%, VSS 1.46% (2.0%)
+   * - ``essence_bf_metal_eco``
+     - SIGNOFF PASS, 31 checks
+     - 205.58 mW (210.0 mW)
+     - VDD 1.56%, VSS 1.46% (2.0%)
+
+The metal-only top's setup is +8.8 ps at SS and its hold +8.3 ps at FF, as in release 1.6. The tile
+and its figures are release 1.5's.
+
+Changes since release 1.6
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6
+     - release 1.7
+   * - ``s_axi_bvalid`` and ``s_axi_rvalid`` in an AXI4-Lite reset (α: first ``axi_clk`` edge that
+       samples ``s_axi_aresetn`` low)
+     - 1 up to α+2 for a waiting response, 0 from α+3
+     - 0 from α+1
+   * - readies; slave held in reset; last response handshake; responses OKAY
+     - 0 from α+2; α+3 to Ω+2; α+2; from α+3
+     - 0 from α+1; α+2 to Ω+2; α+1; from α+2
+   * - spare cells in use; nets rerouted against release 1.5's top
+     - 9; 22
+     - 14; 35
+   * - top setup / hold at sign-off; power over the stream
+     - +8.8 / +8.3 ps; 205.58 mW
+     - +8.8 / +8.3 ps; 205.58 mW
+   * - flat timing of both levels, func SS setup / FF hold
+     - +8.0 / +3.7 ps
+     - +8.8 / +3.7 ps
+
+* The change: eco/axi_reset_rtl.patch takes the AXI4-Lite synchronizer's output to the slave,
+  which restarts from it until its reset register falls, and gates the two response valids with it
+  at the top (*Essence-BF interface*, section AXI4-Lite reset). A response that reaches the slave at
+  α+1 is still loaded there with its valid at 0, since only the synchronizer's first stage knows of
+  the reset at that edge, and the interface says so. eco/axi_reset_tb.patch gives the bench's
+  reference the new timing and adds five named directed tests to the ``resets_axi`` run, which fail
+  on release 1.6's RTL.
+* The stage: ``flow/eco/axi_reset.tsv`` lists the 29 pin connections, read after the mask's 32.
+  ``make metal-eco-top`` routes the 35 changed nets as before (runs/axi-reset.rst).
+* The frozen table of ``essence_bf_metal_eco`` adds the slave's registers and its five handshake
+  outputs to the exceptions.
+* ``flow/hold_reasons.txt`` lists the top's unnamed ends pin by pin: eight feeder load-multiplexer
+  inputs and two SRAM write data inputs, where two patterns matched 57 ends.
+* Documents: the interface states the AXI4-Lite reset's timing once, the edge of OKAY included;
+  the integration notes give the shipped layout's chain lengths (2,075 to 2,082 flops, a shift of
+  2,082 cycles) and the clock table of its views.
+
+Open items
+----------
+
+* Global routing of the released top ends with 131 tracks of overflow in 91 places, in release
+  1.4's route and release 1.5's alike, which the detailed router clears. The metal-only change's
+  own route adds none.
+* The top's equivalence fault case is not decided by the checker (exit 2), a tool limit; the
+  simulation stands in.
+* The SRAM's timing and power rest on its typical-only view, so those figures are estimates
+  (README, section Known weaknesses).
+
 Release 1.6
 ===========
 
@@ -91,7 +196,7 @@ Changes since release 1.5
   streaming follow (*Essence-BF plan*, section Metal-only change on the layout;
   runs/metal-eco-mask.rst).
 * The spare cells used and those left, by group, are in *Essence-BF integration notes*, section
-  Spare cells used by the saturation mask.
+  Spare cells used by the metal-only change.
 * The frozen table of ``essence_bf_metal_eco`` keeps ports, pins, pin order, outline, placement,
   clock tree, base layers and logic, with the three registers whose next state changes and the
   mask register as exceptions, and holds M8, M9, V7 and V8.

@@ -154,3 +154,8 @@ What was not checked
 * ``make signoff`` with its steps side by side was not run. It runs in two lanes, the layouts and then the sign-off of ``bf_tile_eco``, the metal-only top and their reports at ``THREADS``, the rest at ``15 - THREADS``. With release 1.5's step times (185 minutes in sequence) and the metal-only stage and its sign-off and reports added, the lanes come to about 140 minutes, before any slowing from running side by side. At most two sign-off runs are in memory at once. The memory of two of them side by side was not measured: the Yosys steps of release 1.5's top run peak at 5.7 GB, and the whole machine used at most 13 GB during the after run of CI. ``metal-eco-reports`` did not exist yet in the tree that was measured.
 * The lanes were balanced on the metal-only stage as it stands (0:45). A longer stage delays the first lane's checks by as much.
 * Both runs shared the machine, so the figures would be shorter on a machine of CI's own.
+
+Release 1.7
+-----------
+
+``.ci/run`` on a clean clone of eca9a01 with an empty HOME, at nice 5 beside the last 16 minutes of the release run of 53bc06b, ended with exit 0 after 26 minutes 57 seconds: 40 steps passed, none failed. The function sign-off of ``essence_bf_metal_eco``, with the AXI4-Lite reset's bench, took 15:08 at 3 threads, the longest step of its lane. The commits after eca9a01 change only documents and run records.

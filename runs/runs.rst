@@ -776,3 +776,13 @@ One row per run that decided something; each has a record beside this table. Sla
      - 0 (change's route)
      - 0
      - 3,959.8
+   * - release-1.7, make signoff from a clean checkout (release 1.4 and 1.5 rebuilt, then the metal-only stage with the mask and the AXI4-Lite reset)
+     - both
+     - 53bc06b
+     - sign-off of all five configurations, each SIGNOFF PASS; start hashes equal release 1.4 and 1.5; make signoff exit 0 after 128 minutes, all 25 steps passed
+     - +18.4 / +8.8 (metal-only)
+     - 0
+     - +8.0 / +8.3 (metal-only)
+     - 0 (change's route)
+     - 0
+     - 3,729 / 3,960
