@@ -3,7 +3,7 @@ Essence-BF integration notes
 
 The station chip carries four Essence-BF blocks chained along the on-die segment of the beamforming ring. Each block takes the filterbank's channels for its eight antennas, adds its beams to the partial beams arriving on its ring input and passes them on. These notes give what the chip around the block must provide and what the hand-off holds. Port and register behaviour is specified in *Essence-BF interface*, and the block's structure and budgets in *Essence-BF plan*.
 
-These notes describe the metal-only design of release 1.6: release 1.5, which is release 1.4 with the status bit ``saturated`` and spare cells, with the control bit ``saturation_mask`` made from spare cells in the metal and via layers of its top. Figures taken from the views (pins, abstract, insertion delays, clock arrivals, constraints) come from the hand-off that ``make metal-eco-handoff`` builds from the metal-only top and release 1.5's tile in ``build/metal_eco/handoff``, and its read-back compares every one of them with the views. Its reports stand in the hand-off's ``reports`` folder. Release 1.6 ships the hand-off built on its release run's build with these notes (*Essence-BF release 1.6*). The pins, the abstract and the port budgets are release 1.4's.
+These notes describe the metal-only design of release 1.7: release 1.5, which is release 1.4 with the status bit ``saturated`` and spare cells, with the control bit ``saturation_mask`` and the AXI4-Lite reset timing made from spare cells in the metal and via layers of its top. Figures taken from the views (pins, abstract, insertion delays, clock arrivals, constraints) come from the hand-off that ``make metal-eco-handoff`` builds from the metal-only top and release 1.5's tile in ``build/metal_eco/handoff``, and its read-back compares every one of them with the views. Its reports stand in the hand-off's ``reports`` folder. Release 1.7 ships the hand-off built on its release run's build with these notes (*Essence-BF release 1.7*). The pins, the abstract and the port budgets are release 1.4's.
 
 Block
 -----
@@ -108,12 +108,12 @@ The static drop inside the block, from its M9 straps to the cells, is budgeted a
      - 0.66%
      - 1.00% (``u_tile_5`` and ``u_tile_6``)
 
-These figures come from the sign-off runs of the metal-only design in release 1.6 (the README, section Targets and results), and equal release 1.5's. Release 1.4's top dropped 1.45% on ``VSS``, in the mid channel at the east end of column 3; the rest is unchanged.
+These figures come from the sign-off runs of the metal-only design in release 1.7 (the README, section Targets and results), and equal release 1.5's. Release 1.4's top dropped 1.45% on ``VSS``, in the mid channel at the east end of column 3; the rest is unchanged.
 
 Power at full rate
 ~~~~~~~~~~~~~~~~~~
 
-The specification allows a channel on every cycle, and the filterbank may deliver one, so the block is judged at that rate. Sign-off takes its activity over the workload's stream of channels: 1,536 cycles from the edge that loads the first valid ring output to the end of the last, in which a valid sample arrives on 99.3% of the beats (*Essence-BF plan*, section Power). Over that stream the block draws 205.58 mW at the typical corner (about 294 mA from 0.70 V): eight tiles at 15.89 mW each from the tile's own run, six SRAMs at 45.44 mW in all, and the top's own cells at 33.04 mW. Release 1.5's ECO cells added 0.11 mW to release 1.4's 205.46 mW, and the nine spare cells that make the mask draw 0.002 mW. The other spare cells, tied and unclocked, draw under 1 uW. A chip power budget should take this figure. Over the whole workload run a valid channel reaches the sample pins in only 31.9% of the cycles, and a figure taken so holds only for a stream with as many idle beats. The feeder and the ring input hold their data through idle beats, so a stream with more of them draws less.
+The specification allows a channel on every cycle, and the filterbank may deliver one, so the block is judged at that rate. Sign-off takes its activity over the workload's stream of channels: 1,536 cycles from the edge that loads the first valid ring output to the end of the last, in which a valid sample arrives on 99.3% of the beats (*Essence-BF plan*, section Power). Over that stream the block draws 205.58 mW at the typical corner (about 294 mA from 0.70 V): eight tiles at 15.89 mW each from the tile's own run, six SRAMs at 45.44 mW in all, and the top's own cells at 33.04 mW. Release 1.5's ECO cells added 0.11 mW to release 1.4's 205.46 mW, and the 14 spare cells that make the mask and the AXI4-Lite reset timing draw 0.002 mW. The other spare cells, tied and unclocked, draw under 1 uW. A chip power budget should take this figure. Over the whole workload run a valid channel reaches the sample pins in only 31.9% of the cycles, and a figure taken so holds only for a stream with as many idle beats. The feeder and the ring input hold their data through idle beats, so a stream with more of them draws less.
 
 The project's own estimate puts a valid channel on every sample and ring beat (the full-rate stimulus keeps the register values and payload statistics of the workload, frames of 512 channels, and the ring input 16 cycles ahead). Both levels' final netlists are simulated together, and their activity is read into the power analysis at TT with the sign-off's parasitics, each SRAM counted as the sign-off counts it. Over the stream the same analysis gives 203.74 mW against the sign-off's 205.58 mW (the tiles equal, the top's own cells with the SRAMs 3.3% low), so the method agrees with the sign-off. With every beat valid the block draws 204.28 mW, 0.3% more than the same analysis over the stream, since the stream already carries a valid sample on 99.3% of its beats. The drop grows by as little: stacked at the tiles' pins it stays at 1.06%.
 
