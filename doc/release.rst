@@ -11,7 +11,7 @@ release 1.5's. The hold-audit reasons of the top now name their ends pin by pin.
 sign-off runs of the five configurations, the equivalence proofs, the hand-off views, the project's
 own reports and the scan shift simulations come from one run of ``make signoff`` on a clean
 checkout of commit 53bc06b, with an empty build folder and 8 threads (runs/release-1.7.rst).
-It ended with exit 0 after 128 minutes, every one of its 25 steps passed, and all five configurations gave SIGNOFF PASS.
+It ended with exit 0 after 128 minutes, every one of its 25 steps passed, and all five configurations gave SIGNOFF PASS. ``signoff run --release`` on that build passes for all five configurations.
 The commits after 53bc06b change only documents and the run records. Release 1.6 (commit
 8a3ff62) is the previous release, and its top, the mask alone, builds at that commit.
 

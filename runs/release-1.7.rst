@@ -1,7 +1,7 @@
 Release 1.7
 ===========
 
-Release 1.7 is the commit that adds this record. Its layouts and views come from ``make signoff THREADS=8`` on a clean checkout of commit 53bc06b, with an empty build folder and an empty HOME, on the 15-core machine, beside the lock. It ran from 01:55 to 04:04, 128 minutes for five configurations (release 1.6: 168), and ended with exit 0: all 25 steps passed (``signoff: 25 passed, 0 failed``), and all five configurations gave SIGNOFF PASS. The commits after 53bc06b change only documents, the run records and the sign-off record's rows.
+Release 1.7 is the commit that adds this record. Its layouts and views come from ``make signoff THREADS=8`` on a clean checkout of commit 53bc06b, with an empty build folder and an empty HOME, on the 15-core machine, beside the lock. It ran from 01:55 to 04:04, 128 minutes for five configurations (release 1.6: 168), and ended with exit 0: all 25 steps passed (``signoff: 25 passed, 0 failed``), and all five configurations gave SIGNOFF PASS. ``signoff run --release`` on that build, after the run, gave SIGNOFF PASS for ``bf_tile`` (28 checks), ``essence_bf`` (30), ``bf_tile_eco`` (29), ``essence_bf_eco`` (31) and ``essence_bf_metal_eco`` (31). The commits after 53bc06b change only documents, the run records and the sign-off record's rows.
 
 The run rebuilt release 1.4 from its unchanged RTL and scripts, and ``make eco-start`` found the final DEF, netlist and GDS of both levels equal to release 1.4's (eco/start.sha256). It then ran release 1.5's ECO, and ``make metal-eco-start`` found release 1.5's final top DEF, netlist and GDS equal to release 1.5's release build (eco/metal_start.sha256). The metal-only stage then made the saturation mask and the AXI4-Lite reset change on that top. Its final DEF, netlist and GDS equal, byte for byte, those of the trial build on which the change was checked (runs/axi-reset.rst) and from which the pictures were drawn.
 
@@ -280,6 +280,5 @@ The change adds no flop, so the chains are those of release 1.6: the top's 16 ch
 What was not run
 ----------------
 
-* ``signoff run --release`` was not run on this build.
 * Drop at SS and FF, dynamic drop and current density were not analysed, as in release 1.6.
 * The proof of the metal-only netlist against its synthesis has no fault case of its own (the checker's limit that the top's fault case already records).
